@@ -42,6 +42,7 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_out",
+      "+test=reset_overlap",
       "+test=model"
     ]
   },

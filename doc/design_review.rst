@@ -60,3 +60,45 @@ covers it. Bench runs are named by their plusargs in ``design.json``.
      - minor
      - The drain issues a read only while a FIFO entry is free for it beyond those held for reads in flight.
      - bench ``test=backpressure`` (FIFO held full during a drain)
+
+Second review
+-------------
+
+The plan was read again against the requirements for hazards at mode
+changes, resets and port budgets. Each case below is stated as found, with
+the outcome on the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 10
+     - The source has sent 20 beats of a beam when ``bist_en`` rises. It holds beat 21 and sends the rest once ``s_axis_tready`` rises after BIST. An ingress that restarts takes beat 21 as a header, and 44 beats go to a random cell or into the registers. A core reset alone does the same if the source keeps running.
+     - serious
+     - The ingress keeps the packet's framing through BIST and discards the rest of the packet. A first beat cannot be recognised by its content, so the interface makes ``rst_core_n`` the stream's AXI4-Stream reset, shared with the source.
+     - bench ``test=bist`` (a beam interrupted by BIST, its rest sent afterwards); interface, Beam input stream
+   * - 11
+     - Cell 7 is draining with 40 of its 128 beats sent when ``bist_en`` rises. Without a flush the packet never gets TLAST and the next stack joins it, or the other 88 beats carry zeros under a valid look count.
+     - serious
+     - The drain stops on BIST entry and ends the open packet in the FIFO with an aborted beat.
+     - bench ``test=bist`` (BIST during a drain with the FIFO full, one aborted beat required)
+   * - 12
+     - An SRAM access at the first clock edge after ``A_BIST_EN`` changes, which the SRAM datasheet forbids, on entry if the controller raises ``bist_men`` in the second BIST cycle and on exit if the functional enables rise one cycle after ``bist_en`` falls. A plain SRAM model does not show it.
+     - serious
+     - The functional enables stay low until the second edge after the registered BIST enable falls, and the interface requires ``bist_men`` low in the first two cycles of ``bist_en`` and the cycle in which it falls.
+     - assertion in ``ebla_sram_2048x64`` (no access at the edge before or after a change of the BIST enable) in every bench run; bench checks of ``bist_men`` in the guard cycles
+   * - 13
+     - A core reset clears the FIFO's write pointer and starts the flush request together. If the pointer crosses first, the read side sends a stale entry whose TLAST closes the open packet with no aborted beat.
+     - serious
+     - The flush request crosses on two stages and the pointer on four, and the request blocks reads in the cycle in which it arrives, so the read side sees the request at least one edge ahead of the pointer's step even with a cycle lost to metastability.
+     - assertion in ``ebla_async_fifo`` (no backward or multi-entry step of the synchronized write pointer while reads are open) in every bench run; bench ``test=reset_core``
+   * - 14
+     - With port delays counted from the clock pin, the output budget of 2.4 ns for ``s_axis_tready`` and ``bist_dout`` is shorter than the tree's insertion delay of 2.6 ns.
+     - none
+     - Port delays count from the mean clock arrival at the block's registers, because the front-end's clock has the same insertion delay. What binds is the spread of the port registers' arrivals, which sign-off holds to 500 ps of the mean.
+     - ``signoff run`` timing and clocks checks, both modes; integration notes, Clocks and port timing

@@ -76,6 +76,13 @@ transferred in a cycle where ``s_axis_tvalid`` and ``s_axis_tready`` are both
 high. The first beat after reset, and the first beat after a beat with
 ``s_axis_tlast`` high, starts a packet.
 
+A first beat cannot be told from any other by its content, so the beam
+source must share ``rst_core_n`` as its AXI4-Stream reset (ARESETn). It is
+reset with the core and starts with a new packet afterwards. BIST does not
+reset the source, which holds its beat while ``s_axis_tready`` is low, and the
+rest of a packet interrupted by BIST is accepted and discarded (see Memory
+BIST).
+
 Header, ``s_axis_tuser`` on the first beat:
 
 .. list-table::
@@ -127,7 +134,8 @@ add nothing, the beam still counts as a look, and the counter
 ``short_packets`` is incremented. A packet whose beat 64 has ``s_axis_tlast``
 low is long: its beats after the 64th are accepted and discarded up to and
 including the one with ``s_axis_tlast`` high, and the counter
-``long_packets`` is incremented.
+``long_packets`` is incremented. A packet abandoned by BIST counts in
+neither counter, and neither does the discarded rest of it.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -418,6 +426,10 @@ the presentation of its beat with ``m_axis_tlast``. Each reset reaches the
 other domain as a synchronized flush request. While ``rst_out_n`` is low and
 for the synchronizer's delay after it rises, no drain starts, and closed
 stacks wait.
+
+Where the two resets overlap, each domain acts as for its own reset.
+``lost_stacks`` counts a stack only if the core has written it to the FIFO,
+or was draining it, since the last reset of either domain.
 
 Memory BIST
 -----------

@@ -357,6 +357,13 @@ Timing budgets
    * - ``m_axis_``
      - 9.0 ns outside of 20 ns, both directions
 
+Port delays count from the mean clock arrival at the block's registers,
+because the front-end's clock has the same insertion delay as the block's
+tree (see the integration notes). The tree's insertion delay therefore does
+not shorten a port budget. What binds is the spread of the port registers'
+clock arrivals, which sign-off holds to 500 ps of the mean in a block with
+macros, so the ``bist_dout`` registers need not stand at the south edge.
+
 Hold is checked at the slow and the fast corner. The SRAM inputs need up to
 1.0 ns of hold at the slow corner and 0.35 ns at the fast one, so delay
 cells are budgeted on the SRAM inputs, shared ahead of the fan-out of the

@@ -170,4 +170,27 @@ module ebla_async_fifo
     end
   end
 
+  // The write side moves at most two entries in one output cycle. A core reset
+  // moves its pointer back, and the flag of that reset must already block reads
+  // when the step reaches this side.
+  logic [POINTER_BITS-1:0] write_gray_before;
+  logic [POINTER_BITS-1:0] write_step;
+  logic                    read_reset_seen;
+
+  initial read_reset_seen = 1'b0;
+
+  assign write_step = from_gray(write_gray_synced) - from_gray(write_gray_before);
+
+  always @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_reset_seen <= 1'b1;
+    end else begin
+      if (read_reset_seen) begin
+        assert ($isunknown(write_step) || write_step <= POINTER_BITS'(2) || read_flush || read_flush_seen)
+          else $error("fifo: write pointer moved back or jumped with reads open");
+      end
+      write_gray_before <= write_gray_synced;
+    end
+  end
+
 endmodule

@@ -241,17 +241,27 @@ module ebla_drain
   logic [7:0][1:0]               event_count;
   logic [7:0][1:0]               increment;
   logic                          flush_seen;
+  logic                          fifo_loaded;
   logic                          lost_event;
 
+  // After a core reset the read pointer seen here is stale until the output side
+  // has taken its flush, so the FIFO counts as holding a stack only once a word
+  // has been written since the last reset or flush.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_seen <= 1'b0;
+      fifo_loaded <= 1'b0;
     end else begin
       flush_seen <= output_flush;
+      if (output_flush) begin
+        fifo_loaded <= 1'b0;
+      end else if (fifo_write) begin
+        fifo_loaded <= 1'b1;
+      end
     end
   end
 
-  assign lost_event = output_flush & !flush_seen & (state != DRAIN_IDLE | !fifo_empty);
+  assign lost_event = output_flush & !flush_seen & (state != DRAIN_IDLE | (fifo_loaded & !fifo_empty));
 
   always_comb begin
     event_count = '0;

@@ -35,4 +35,18 @@ module ebla_sram_2048x64 (
     .A_BIST_BM   (bist_mask)
   );
 
+  // checks
+  // The macro allows no access in the cycle before or after its BIST enable
+  // changes, on the port that it selects at each of those edges.
+  logic bist_enable_before;
+  logic access_before;
+
+  always @(posedge clk) begin
+    assert ($isunknown({bist_enable, bist_enable_before, access_before, memory_enable, bist_memory_enable}) ||
+            bist_enable == bist_enable_before || !(access_before || (bist_enable ? bist_memory_enable : memory_enable)))
+      else $error("sram: access at an edge beside a change of the BIST enable");
+    bist_enable_before <= bist_enable;
+    access_before <= bist_enable ? bist_memory_enable : memory_enable;
+  end
+
 endmodule

@@ -874,6 +874,26 @@ module ebla_dds_tb;
     end
   endfunction
 
+  // beam beats whose data also reads as register writes
+  function automatic void push_beam_with_headers(input int cell_number, input logic [19:0] restart_header);
+    register_write_t writes [4];
+    writes = '{{ADDRESS_LOOK_LIMIT, 32'd1}, {ADDRESS_HEADROOM, 32'd9}, {ADDRESS_STATUS, 32'd1}, {8'h41, 32'd0}};
+    for (int beat = 0; beat < BEATS; beat++) begin
+      input_item_t item;
+      item = '0;
+      item.data = {random_word(), 24'(random_word()), writes[beat % 4].address, writes[beat % 4].value};
+      if (beat == 0) begin
+        item.user = {1'b0, 4'd7, 8'd0, 6'(cell_number), 1'b0};
+      end else if (beat == 20) begin
+        item.user = restart_header;
+      end else begin
+        item.user = (beat % 2 == 0) ? {1'b1, 4'd7, 8'd0, 6'd33, 1'b0} : {19'(random_word()), 1'b1};
+      end
+      item.last = beat == BEATS - 1;
+      input_queue.push_back(item);
+    end
+  endfunction
+
   task automatic send_gap(input int cycles);
     request_t request;
     request = '0;
@@ -961,10 +981,15 @@ module ebla_dds_tb;
     wait_core(8);
   endtask
 
-  task automatic send_status(input bit clear, input logic [127:0] ignored = '0);
+  task automatic send_status(input bit clear, input logic [127:0] ignored = '0, input string label = "");
     barrier();
     status_ignored = ignored;
     send_write(ADDRESS_STATUS, {31'(random_word()), clear});
+    if (label != "") begin
+      wait_input_idle();
+      if (expected_queue.size() == 0 || !expected_queue[expected_queue.size() - 1].is_status) stop_with_failure("bench: no status packet expected");
+      expected_queue[expected_queue.size() - 1].label = label;
+    end
     barrier();
     status_ignored = '0;
   endtask
@@ -1797,6 +1822,29 @@ module ebla_dds_tb;
     end
     send_beam(24, 0, 7, 1'b1);
     send_status(1'b0);
+
+    // the 21st beat of a beam waits on the pins through BIST, and the beats after it
+    // carry a beam or a configuration header that restarted framing would take
+    for (int pass = 0; pass < 2; pass++) begin
+      longint accepted_before;
+      barrier();
+      bist_quiet();
+      accepted_before = accepted_count;
+      push_beam_with_headers(32, pass == 0 ? {1'b1, 4'd7, 8'd0, 6'd33, 1'b0} : {19'(random_word()), 1'b1});
+      while (accepted_count < accepted_before + 19) wait_core(1);
+      bist_en = 1'b1;
+      wait_core(1);
+      if (accepted_count != accepted_before + 20) stop_with_failure("bench: the 20th beat was not accepted at the first edge of bist_en");
+      wait_core(8);
+      bist_leave();
+      if (accepted_count != accepted_before + 20) stop_with_failure("bench: the 21st beat was accepted during BIST");
+      wait_ready_rise("BIST ended");
+      wait_input_idle();
+      send_beam(34, 1, 7, 1'b0);
+      send_beam(34, 0, 7, 1'b0);
+      send_close(34);
+      send_status(1'b0);
+    end
     finish_test();
   endtask
 
@@ -1901,6 +1949,61 @@ module ebla_dds_tb;
     rst_out_n = 1'b1;
     send_beam(44, 0, 7, 1'b1);
     send_status(1'b0);
+    finish_test();
+  endtask
+
+  // output resets close behind a core reset, with the read pointer off a multiple of 16
+  task automatic run_reset_overlap();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    start_up();
+    for (int delay = 0; delay <= 12; delay++) begin
+      for (int index = 0; index <= delay % 3; index++) send_status(1'b0);
+      send_beam(50 + delay % 4, random_between(-3, 3), 7, 1'b1);
+      barrier();
+      expect_core_reset();
+      assert_reset_core();
+      wait_out(10);
+      @(posedge clk_core);
+      #(SCENARIO_DELAY);
+      rst_core_n = 1'b1;
+      wait_core(delay);
+      rst_out_n = 1'b0;
+      wait_out(10);
+      @(posedge clk_out);
+      #(SCENARIO_DELAY);
+      rst_out_n = 1'b1;
+      wait_ready_rise("rst_core_n rose");
+      send_status(1'b1, '0, $sformatf("status after rst_out_n fell %0d cycles after rst_core_n rose", delay));
+    end
+
+    // a stack at the output while its drain runs, then after its drain has ended
+    for (int variant = 0; variant < 2; variant++) begin
+      send_status(1'b0);
+      ready_mode = READY_LOW;
+      send_beam(60, variant, 7, 1'b1);
+      wait_input_idle();
+      wait_output_presented(0);
+      if (variant == 1) begin
+        ready_mode = READY_HIGH;
+        while (expected_queue.size() > 0 && expected_queue[0].received < BINS - 8) wait_out(1);
+        ready_mode = READY_LOW;
+      end
+      wait_out(40);
+      if (!(m_axis_tvalid && output_packet_open && expected_queue.size() == 1 && (variant == 0 || expected_queue[0].received == BINS - 8))) begin
+        stop_with_failure("bench: the stack is not held at the output as planned before the output reset");
+      end
+      void'(expected_queue.pop_front());
+      model_count(LOST_STACKS);
+      assert_reset_out();
+      wait_out(10);
+      @(posedge clk_out);
+      #(SCENARIO_DELAY);
+      rst_out_n = 1'b1;
+      ready_mode = READY_RANDOM;
+      send_beam(60, 2, 7, 1'b1);
+      send_status(1'b1, '0, $sformatf("status after an output reset that found a stack (%s)", variant == 0 ? "drain running" : "drain ended"));
+    end
     finish_test();
   endtask
 
@@ -2049,6 +2152,7 @@ module ebla_dds_tb;
       "bist": run_bist();
       "reset_core": run_reset_core();
       "reset_out": run_reset_out();
+      "reset_overlap": run_reset_overlap();
       "model": run_model();
       default: stop_with_failure($sformatf("unknown test %s", test_name));
     endcase
