@@ -25,6 +25,8 @@ export CLOCK_LAYER_HORIZONTAL CLOCK_LAYER_VERTICAL CLOCK_TREE_BUFFER CLOCK_TREE_
 export CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_SINK_SLEW
 export CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_BALANCE_ROUNDS CTS_SETUP_MARGIN CTS_HOLD_MARGIN
 export CLOCK_INSERTION_MAX CLOCK_SKEW_MAX CLOCK_SRAM_PINS CLOCK_DB
+export CHIP_STRAP_PITCH CHIP_STRAP_OFFSET_VDD CHIP_STRAP_OFFSET_VSS
+export SCAN_INPUT_BUFFER PLACE_HOLD_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN GRT_LAYER_ADJUSTMENTS GRT_SETUP_MARGIN GRT_HOLD_MARGIN ANTENNA_RATIO_MARGIN ANTENNA_ITERATIONS
 export TMPDIR = /tmp
 export QT_QPA_PLATFORM = offscreen
 
@@ -33,7 +35,8 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: kit synth floorplan scan pdn gpl place flow-ci bench early check-floorplan check-floorplan-selftest \
   ci test-model bench-ci early-ci stitch scan-shift scan-shift-faults four-state four-state-faults \
-  cts check-clock check-clock-selftest FORCE
+  cts check-clock check-clock-selftest grt drt eco final gds views signoff power-sources check-power-sources \
+  correlation FORCE
 
 kit: $(KIT)
 synth: $(NETLIST)
@@ -44,6 +47,12 @@ gpl: $(BUILD_DIR)/5_1_gpl.odb
 place: $(BUILD_DIR)/5_2_place.odb
 stitch: $(BUILD_DIR)/5_3_stitch.odb
 cts: $(BUILD_DIR)/6_cts.odb
+grt: $(BUILD_DIR)/7_grt.odb
+drt: $(BUILD_DIR)/8_drt.odb
+eco: $(BUILD_DIR)/8_eco.odb
+final: $(BUILD_DIR)/9_final.odb
+gds: $(BUILD_DIR)/9_final.gds
+views: $(BUILD_DIR)/views/$(DESIGN)_slow.lib
 
 flow-ci: $(BUILD_DIR)/5_1_gpl.odb
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(BUILD_DIR)/5_1_gpl.odb
@@ -76,14 +85,30 @@ $(STAMPS)/gpl: flow/5_1_gpl.tcl $(FLOW_COMMON) $(STAMPS)/pdn FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY))
 $(STAMPS)/place: flow/5_2_place.tcl $(FLOW_COMMON) $(STAMPS)/gpl FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN))
-$(STAMPS)/stitch: flow/5_3_stitch.tcl $(FLOW_COMMON) $(STAMPS)/place FORCE
-	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN))
+$(STAMPS)/stitch: flow/5_3_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/place FORCE
+	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN) $(SCAN_INPUT_BUFFER))
 $(STAMPS)/cts: flow/6_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/timing_report.tcl \
   $(FLOW_COMMON) $(STAMPS)/stitch FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(CLOCK_LAYER_HORIZONTAL) $(CLOCK_LAYER_VERTICAL) \
 	  $(CLOCK_TREE_BUFFER) $(CLOCK_TREE_LEVELS) $(CLOCK_GATE_LEVEL) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) \
 	  $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE) $(CLOCK_SINK_SLEW) $(CLOCK_DELAY_BUFFER) \
 	  $(CLOCK_DELAY_STEP) $(CLOCK_BALANCE_ROUNDS) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
+
+$(STAMPS)/grt: flow/7_grt.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/cts FORCE
+	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) \
+	  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ITERATIONS))
+$(STAMPS)/drt: flow/8_drt.tcl $(FLOW_COMMON) $(STAMPS)/grt FORCE
+	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_RATIO_MARGIN) \
+	  $(ANTENNA_ITERATIONS))
+$(STAMPS)/eco: flow/8_eco_extract.tcl flow/8_eco.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/drt FORCE
+	$(call stamp, $(CORNERS) $(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) \
+	  $(ANTENNA_ITERATIONS))
+$(STAMPS)/final: flow/9_final.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/eco FORCE
+	$(call stamp, $(CORNERS))
+$(STAMPS)/gds: flow/stream_gds.py $(STAMPS)/final FORCE
+	$(call stamp)
+$(STAMPS)/views: flow/views.tcl flow/extract.tcl $(FLOW_COMMON) $(STAMPS)/final FORCE
+	$(call stamp)
 
 # stages
 $(KIT) &: $(STAMPS)/kit
@@ -115,6 +140,29 @@ $(BUILD_DIR)/5_3_stitch.odb: $(STAMPS)/stitch | $(BUILD_DIR)/5_2_place.odb
 
 $(BUILD_DIR)/6_cts.odb: $(STAMPS)/cts | $(BUILD_DIR)/5_3_stitch.odb
 	$(OPENROAD) flow/6_cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+$(BUILD_DIR)/7_grt.odb: $(STAMPS)/grt | $(BUILD_DIR)/6_cts.odb
+	$(OPENROAD) flow/7_grt.tcl 2>&1 | tee $(LOGS)/7_grt.log
+
+$(BUILD_DIR)/8_drt.odb: $(STAMPS)/drt | $(BUILD_DIR)/7_grt.odb
+	$(OPENROAD) flow/8_drt.tcl 2>&1 | tee $(LOGS)/8_drt.log
+
+$(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco | $(BUILD_DIR)/8_drt.odb
+	$(OPENROAD) flow/8_eco_extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
+	$(OPENROAD) flow/8_eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
+
+$(BUILD_DIR)/9_final.odb: $(STAMPS)/final | $(BUILD_DIR)/8_eco.odb
+	$(OPENROAD) flow/9_final.tcl 2>&1 | tee $(LOGS)/9_final.log
+
+$(BUILD_DIR)/9_final.gds: $(STAMPS)/gds | $(BUILD_DIR)/9_final.odb
+	$(TIME) klayout -b -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/9_final.def \
+	  -rd kit=$(KIT_DIR)/kit.tcl -rd out=$@ 2>&1 | tee $(LOGS)/9_gds.log
+
+# timing views, one corner a session
+$(BUILD_DIR)/views/$(DESIGN)_slow.lib: $(STAMPS)/views | $(BUILD_DIR)/9_final.odb
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log || exit 1; \
+	done
 
 # checks
 check-floorplan:
@@ -155,6 +203,35 @@ four-state:
 four-state-faults:
 	$(TIME) python3 tests/cases/four_state_faults.py $(BUILD_DIR)/four_state_faults
 
+# sign-off
+# The feed points for the drop analysis are committed with the configuration,
+# so they are generated again from the routed grid and must not differ.
+POWER_SOURCES = signoff/$(DESIGN).power.toml
+
+power-sources: $(BUILD_DIR)/9_final.odb
+	$(OPENROAD_PYTHON) flow/power_sources.py $< $(POWER_SOURCES)
+
+check-power-sources: $(BUILD_DIR)/9_final.odb
+	$(OPENROAD_PYTHON) flow/power_sources.py $< $(BUILD_DIR)/power_sources.toml
+	diff -u $(POWER_SOURCES) $(BUILD_DIR)/power_sources.toml
+
+correlation: $(BUILD_DIR)/9_final.odb
+	python3 flow/correlation.py $(BUILD_DIR)/9_final.def $(BUILD_DIR)/9_final_typ.spef $(KIT_DIR)/rc.tcl \
+	  $$(sed -n 's/^set ::kit_lef_tech //p' $(KIT_DIR)/kit.tcl) $(BUILD_DIR)/reports/correlation.rpt
+	python3 flow/stage_slack.py $(LOGS) build/signoff/$(DESIGN)/report.json $(BUILD_DIR)/reports/stage_slack.rpt
+
+# every own script runs, whatever the others and signoff give, and make fails if any did
+OWN_CHECKS = check-power-sources check-floorplan check-clock scan-shift four-state correlation
+
+signoff: $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views/$(DESIGN)_slow.lib
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check CHECK_DB=$(BUILD_DIR)/9_final.odb CLOCK_DB=$(BUILD_DIR)/9_final.odb \
+	    CLOCK_SPEF=$(BUILD_DIR)/9_final_slow.spef SCAN_DESIGN=$(BUILD_DIR)/9_final.odb || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 # continuous integration
 ci: test-model four-state four-state-faults bench-ci flow-ci early-ci
 
@@ -162,7 +239,7 @@ test-model:
 	python3 -m pytest -q model
 
 bench-ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci-bench
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-bench
 
 early-ci: $(BUILD_DIR)/5_1_gpl.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD_DIR)/5_1_gpl.odb --out build/signoff-ci-early

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/timing_report.tcl
 
 read_db $build/5_2_place.odb
 read_constraints
@@ -39,6 +40,26 @@ proc distance { a b } {
   lassign [pin_location $a] ax ay
   lassign [pin_location $b] bx by
   return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+
+# The scan inputs had no loads when the ports were buffered, so each chain
+# starts at a buffer of its own beside its port.
+proc buffer_scan_input { bterm } {
+  set block [ord::get_db_block]
+  set name "scan_input_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_INPUT_BUFFER)] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  set port_net [$bterm getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+  }
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm X] connect $net
+  set box [$bterm getBBox]
+  $inst setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  $inst setPlacementStatus PLACED
+  return $net
 }
 
 # The scan output is driven through its port buffer where there is one. The
@@ -179,7 +200,7 @@ set total_wire 0
 dict for {chain order} $chains {
   set scan_in [chain_port scan_si $chain]
   set scan_out [chain_port scan_so $chain]
-  set net [$scan_in getNet]
+  set net [buffer_scan_input $scan_in]
   set previous $scan_in
   set wire 0
   set position 0
@@ -230,9 +251,7 @@ estimate_parasitics -placement
 
 connect_supplies
 check_constraints
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+stage_slack "placement"
 utl::info FLW 58 "chain order in $build/reports/scan_chains.txt"
 
 write_db $build/5_3_stitch.odb

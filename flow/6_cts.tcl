@@ -4,7 +4,7 @@ foreach {name value} {
   CLOCK_TREE_BUFFER sg13g2_buf_16
   CLOCK_TREE_LEVELS 4
   CLOCK_GATE_LEVEL 0
-  CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8}
+  CTS_BUF_LIST {sg13g2_buf_8 sg13g2_buf_16}
   CTS_CLUSTER_SIZE 8
   CTS_CLUSTER_DIAMETER 60
   CTS_BUF_DISTANCE 200
@@ -92,6 +92,42 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list $::env(CTS_BUF_L
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none -no_insertion_delay -dont_use_dummy_load
+
+# The tree builder can still leave a branch point over the fanout limit.
+# Its loads are split by position among new buffers of the driver's kind.
+set splits 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      set driver $pin
+    } elseif { [$pin isInputSignal] } {
+      lappend loads [list [lindex [$pin getAvgXY] 1] [lindex [$pin getAvgXY] 2] $pin]
+    }
+  }
+  set count [llength $loads]
+  if { $driver eq "" || $count <= $::env(CTS_CLUSTER_SIZE) } {
+    continue
+  }
+  set groups [expr { ($count + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE) }]
+  set size [expr { ($count + $groups - 1) / $groups }]
+  set loads [lsort -integer -index 0 $loads]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr { $first + $size - 1 }]]
+    set x [expr { double([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]]) / [llength $group] / $dbu }]
+    set y [expr { double([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]) / [llength $group] / $dbu }]
+    set pins [lmap load $group { sta::find_pin "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]" }]
+    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split_$splits -net_name clock_split_${splits}_net
+    incr splits
+  }
+  utl::info FLW 59 "[$net getName] drove $count pins, split among $groups buffers"
+}
 detailed_placement
 
 proc arrival_line { report title iterms } {

@@ -2,6 +2,7 @@ foreach {name value} {
   CLOCK_INSERTION_MAX 2.7
   CLOCK_SKEW_MAX 0.6
   CLOCK_SRAM_PINS 16
+  CLOCK_FANOUT_MAX 8
   CLOCK_LAYER_HORIZONTAL Metal5
   CLOCK_LAYER_VERTICAL TopMetal1
 } {
@@ -120,6 +121,26 @@ if { [llength $latencies] > 0 } {
     lappend failures [format "skew %.3f ns over %.3f ns" $skew $::env(CLOCK_SKEW_MAX)]
   }
 }
+
+# the kit's fanout limit holds on clock nets too
+set widest 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set loads 0
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] && [[$pin getInst] getMaster] ne "NULL" &&
+         [[[$pin getInst] getMaster] getType] ne "CORE_ANTENNACELL" } {
+      incr loads
+    }
+  }
+  set widest [expr { max($widest, $loads) }]
+  if { $loads > $::env(CLOCK_FANOUT_MAX) } {
+    lappend failures "clock net [$net getName] drives $loads pins, over $::env(CLOCK_FANOUT_MAX)"
+  }
+}
+puts [format "  widest clock net %6d pins  limit %d" $widest $::env(CLOCK_FANOUT_MAX)]
 
 foreach failure [lrange $failures 0 19] {
   puts "FAIL $failure"

@@ -26,6 +26,11 @@ STRIPE_PITCH_HORIZONTAL = 75.6
 # a stripe of each net for its rails
 STRIPE_PITCH_VERTICAL = 37.8
 
+# the chip's TopMetal2 straps over the block, as the integration notes state
+CHIP_STRAP_PITCH = 100
+CHIP_STRAP_OFFSET_VDD = 25
+CHIP_STRAP_OFFSET_VSS = 75
+
 # placement
 PLACE_DENSITY = 0.60
 # Setup is repaired to 0.3 ns above zero, which leaves room for the clock
@@ -38,7 +43,9 @@ CLOCK_LAYER_VERTICAL = TopMetal1
 CLOCK_TREE_BUFFER = sg13g2_buf_16
 CLOCK_TREE_LEVELS = 4
 CLOCK_GATE_LEVEL = 0
-CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# The larger pair drives the long leaf wires of spread register groups, and took
+# 65 ps off the insertion delay against sg13g2_buf_4 and _8 (run R2).
+CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 # the largest distance that leaves no tree-builder root over the kit's fanout limit of 8
@@ -50,6 +57,24 @@ CLOCK_BALANCE_ROUNDS = 4
 # starting values, to be set from this block's routed data
 CTS_SETUP_MARGIN = 0.2
 CTS_HOLD_MARGIN = 0.1
+
+SCAN_INPUT_BUFFER = sg13g2_buf_2
+
+# Hold is not repaired before the clock tree, so placement keeps no hold margin.
+PLACE_HOLD_MARGIN = 0.0
+
+# global route
+GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+GRT_SETUP_MARGIN = 0.1
+GRT_HOLD_MARGIN = 0.15
+ANTENNA_RATIO_MARGIN = 40
+ANTENNA_ITERATIONS = 5
+
+# timing ECO on the routed database, with the flow's own extraction. That read
+# setup 84 ps more optimistic than sign-off's in run R1, and an ECO to 0.1 ns
+# on R1's database ended at +0.039 ns after rerouting.
+ECO_SETUP_MARGIN = 0.2
+ECO_HOLD_MARGIN = 0.1
 
 # clock check, the specification's limits at the slow corner
 CLOCK_INSERTION_MAX = 2.7

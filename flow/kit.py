@@ -37,32 +37,39 @@ TIE_HI = ("sg13g2_tiehi", "L_HI")
 TIE_LO = ("sg13g2_tielo", "L_LO")
 
 # layer, resistance (kohm/um), capacitance (pF/um), source
+# Metal2 to Metal5 are fitted to the extraction of this block's routed signal
+# nets over 100 um (run R1, flow/correlation.py). The kit flow's figures gave
+# 1.4 to 5.8 times the resistance and half of Metal5's capacitance, so long
+# Metal5 nets came out of global routing up to 1 ns optimistic.
 LAYER_RC = [
     ("Metal1", 8.54576e-3, 1.69121e-4,
      "ORFS platform correlation for resistance. Its capacitance (1e-10) is a placeholder, so Metal2's is used, "
-     "because the extraction rules give both layers 6.1e-5 pF/um over substrate with one free track beside"),
-    ("Metal2", 2.53519e-3, 1.69121e-4, "ORFS platform correlation"),
-    ("Metal3", 1.54329e-3, 1.82832e-4, "ORFS platform correlation"),
-    ("Metal4", 6.31424e-4, 1.66454e-4, "ORFS platform correlation"),
-    ("Metal5", 6.84051e-4, 8.57431e-5, "ORFS platform correlation"),
+     "because the extraction rules give both layers 6.1e-5 pF/um over substrate with one free track beside. "
+     "No signal is routed on Metal1"),
+    ("Metal2", 4.37e-4, 1.18e-4, "fitted to this block's extraction"),
+    ("Metal3", 4.41e-4, 1.45e-4, "fitted to this block's extraction"),
+    ("Metal4", 4.37e-4, 1.43e-4, "fitted to this block's extraction"),
+    ("Metal5", 4.41e-4, 1.87e-4, "fitted to this block's extraction"),
     ("TopMetal1", 1.09756e-5, 8.23945e-5,
-     "OpenRCX rules of the ORFS platform for a 1.64 um wire alone over Metal5, since the platform gives no figure for this layer"),
+     "OpenRCX rules of the ORFS platform for a 1.64 um wire alone over Metal5, since the platform gives no figure "
+     "for this layer. It carries the clock trunk and almost no signal, so it is not fitted"),
 ]
 
 # via, resistance per cut (kohm), source
 VIA_RC = [
-    ("Via1", 2.0e-3, "ORFS platform correlation"),
-    ("Via2", 2.0e-3, "ORFS platform correlation"),
-    ("Via3", 2.0e-3, "ORFS platform correlation"),
-    ("Via4", 2.0e-3, "ORFS platform correlation"),
-    ("TopVia1", 0.4e-3, "ORFS platform correlation"),
-    ("TopVia2", 0.22e-3, "ORFS platform correlation"),
+    ("Via1", 20.0e-3, "technology LEF, which extraction uses"),
+    ("Via2", 20.0e-3, "technology LEF, which extraction uses"),
+    ("Via3", 20.0e-3, "technology LEF, which extraction uses"),
+    ("Via4", 20.0e-3, "technology LEF, which extraction uses"),
+    ("TopVia1", 4.0e-3, "technology LEF, which extraction uses"),
+    ("TopVia2", 2.2e-3, "technology LEF, which extraction uses"),
 ]
 
-# ORFS platform correlation, for nets before global routing
+# for nets before global routing, the median per um of this block's extracted
+# nets, vias included (run R1): signal nets over 100 um, clock nets over 50 um
 WIRE_RC = {
-    "signal": (2.07259e-3, 1.73072e-4),
-    "clock": (2.48603e-3, 1.44812e-4),
+    "signal": (1.21e-3, 1.60e-4),
+    "clock": (2.51e-3, 1.61e-4),
 }
 
 # tracks on the cells' grid: layer, x pitch, y pitch, x offset, y offset (um)

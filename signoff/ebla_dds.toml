@@ -1,10 +1,15 @@
-include = "signoff/ebla_dds.limits.toml"
+include = ["signoff/ebla_dds.limits.toml", "signoff/ebla_dds.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/ebla_dds/1_synth.v"
 odb = "build/ebla_dds/9_final.odb"
 gds = "build/ebla_dds/9_final.gds"
+
+# The kit's extra rules take over an hour on this die. They are left out, as
+# a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
