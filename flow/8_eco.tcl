@@ -16,23 +16,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::kit_dont_use $::kit_cells_hold]
 set block [ord::get_db_block]
 
-# extracted parasitics
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/8_drt_$corner.spef
-}
-stage_slack "routed, extracted"
-set setup [worst_slack max slow]
-set hold [expr { min([worst_slack min fast], [worst_slack min slow]) }]
-utl::redirectStringBegin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [regexp -all {VIOLATED} [utl::redirectStringEnd]]
-utl::info FLW 89 "$electrical slew and capacitance violations on the extracted database"
-if { $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 } {
-  utl::info FLW 84 "no timing ECO needed"
-  file copy -force $build/8_drt.odb $build/8_eco.odb
-  exit
-}
-
 # what each net connects and where, to find the nets that the repair touches
 proc net_signatures { } {
   set signatures {}
@@ -50,16 +33,129 @@ proc net_signatures { } {
   return $signatures
 }
 
+proc instance_masters { } {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc electrical_violations { } {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  return [regexp -all {VIOLATED} [utl::redirectStringEnd]]
+}
+
+# drivers of the nets that break a slew or capacitance limit
+proc violating_drivers { } {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  foreach line [split $report \n] {
+    if { ![regexp {^(\S+)\s.*VIOLATED} $line -> name] } {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0 } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+# the next drive strength of a cell's function that is not barred
+proc stronger_master { master } {
+  if { ![regexp {^(.*_)(\d+)$} [$master getName] -> stem strength] } {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    set candidate [[ord::get_db] findMaster $stem$next]
+    if { $next > $strength && $candidate ne "NULL" && "$stem$next" ni $::kit_dont_use } {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+# Only new and resized cells move, so the routes of the rest stay valid. The
+# wires of every net whose pins changed or moved are ripped up.
+proc settle_changes { before masters } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+         [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set ripped 0
+  dict for {name pins} [net_signatures] {
+    if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr ripped
+    }
+  }
+  return $ripped
+}
+
+# extracted parasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/8_drt_$corner.spef
+}
+stage_slack "routed, extracted"
+set setup [worst_slack max slow]
+set hold [expr { min([worst_slack min fast], [worst_slack min slow]) }]
+set electrical [electrical_violations]
+utl::info FLW 89 "$electrical slew and capacitance violations on the extracted database"
+if { $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 } {
+  utl::info FLW 84 "no timing ECO needed"
+  file copy -force $build/8_drt.odb $build/8_eco.odb
+  exit
+}
+
 remove_fillers
 set before [net_signatures]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+set masters [instance_masters]
+
+# step up drivers, which keeps every net's extracted parasitics valid
+proc step_up_drivers { } {
+  set resized 0
+  foreach inst [violating_drivers] {
+    set master [stronger_master [$inst getMaster]]
+    if { $master ne "" } {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  return $resized
 }
 
 # repair on the extracted parasitics
+# Slew and capacitance misses are mended first by stronger drivers, since a
+# buffer that a repair adds sits on a new net without extracted parasitics.
 global_route -start_incremental
-if { $electrical > 0 } {
+for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
+  utl::info FLW 77 "[step_up_drivers] drivers stepped up, round $round"
+}
+if { [electrical_violations] > 0 } {
   repair_design -slew_margin 10 -cap_margin 10
 }
 if { $hold < $::env(ECO_HOLD_MARGIN) } {
@@ -70,38 +166,26 @@ if { $hold < $::env(ECO_HOLD_MARGIN) } {
 if { [worst_slack max slow] < $::env(ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
+set ripped [settle_changes $before $masters]
+global_route -end_incremental
 
-# Only new and resized cells move, so the routes of the rest stay valid.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] } {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend moved $inst
-    }
+# New nets have no extracted parasitics, so the repair can leave a weak
+# driver on a long new net (a 900 um net on sg13g2_buf_1 in run R2). They
+# are checked again on their global routes.
+estimate_parasitics -global_routing
+set electrical [electrical_violations]
+utl::info FLW 79 "$electrical slew and capacitance violations after the repair, on global routes"
+if { $electrical > 0 } {
+  set before [net_signatures]
+  set masters [instance_masters]
+  global_route -start_incremental
+  for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
+    utl::info FLW 78 "[step_up_drivers] drivers stepped up on global routes, round $round"
   }
-}
-detailed_placement
-foreach inst $moved {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# rip up the wires of every net whose pins changed or moved
-set after [net_signatures]
-set ripped 0
-dict for {name pins} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
-    set net [$block findNet $name]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr ripped
-  }
+  incr ripped [settle_changes $before $masters]
+  global_route -end_incremental
 }
 utl::info FLW 85 "$ripped nets rerouted after the repair"
-global_route -end_incremental
 filler_placement $::kit_cells_fill
 check_placement -verbose
 connect_supplies

@@ -33,8 +33,8 @@ def signoff_figures(path):
     if not path.is_file():
         fail(f"no sign-off report {path}")
     figures = json.loads(path.read_text()).get("figures", {})
-    setup = [value for key, value in figures.items() if re.fullmatch(r"setup_slack_func_slow_ns", key)]
-    hold = [value for key, value in figures.items() if re.fullmatch(r"hold_slack_func_(slow|fast)_ns", key)]
+    setup = [value for key, value in figures.items() if re.fullmatch(r"setup_slack_func_slow\w*_ns", key)]
+    hold = [value for key, value in figures.items() if re.fullmatch(r"hold_slack_func_(slow|fast)\w*_ns", key)]
     if not setup or len(hold) != 2:
         fail(f"{path} lacks the func setup and hold slacks at slow and fast")
     return setup[0], min(hold)

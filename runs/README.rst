@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are in ns at
 the slow corner for setup and at the fast corner for hold, with ideal clocks
-until the clock tree is built. Area is the placed design area, SRAMs
-included.
+until the clock tree is built and extracted parasitics once routed. Area is
+the placed design area, SRAMs included.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,23 @@ included.
      - not routed
      - 4,785,545
      - ``c1_clock_tree.rst``
+   * - R1
+     - 5c3cfe3 RTL, route stages of bafd111
+     - GDS, ``signoff run`` without mutants
+     - -0.962
+     - -2.123
+     - -0.068
+     - 0
+     - 0
+     - 4,794,172
+     - ``r1_route.rst``
+   * - R2
+     - bafd111, clean clone
+     - GDS, whole ``signoff run``
+     - +0.364
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 4,859,661
+     - ``r2_first_pass.rst``
