@@ -9,100 +9,129 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Placed layout, run P2](runs/place.png)
+![Routed layout, run R2](runs/route.png)
 
-The picture shows run P2 after detailed placement: the eight SRAMs in two
-rows with their pins facing the channel, and the logic in the channel.
+The picture shows run R2 after detailed routing: the eight SRAMs in two rows
+with their pins facing the channel, the logic in the channel, and the BIST
+and scan buses in the column gaps.
 
 ## Targets and results
 
-Figures come from commit 1492fe9 and the runs named beside them (see
-`runs/README.rst`). The block is not signed off: it has been placed, not
-routed.
+Figures come from run R2 (see `runs/README.rst` and `runs/r2_first_pass.rst`),
+built by `make signoff` from commit bafd111 with `THREADS=8`. The block is
+not signed off: `signoff run` failed only the electrical check and the
+record of the main figures, and both now stand in `signoff/pending`.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result (R2) | Judged by |
 |---|---|---|---|
-| `clk_core` setup at slow, 85 MHz | WNS >= 0 | +0.332 ns after placement, ideal clocks | P2 |
-| placed setup, trial target | WNS >= -0.59 ns | +0.332 ns | P2 |
-| `clk_core` hold at fast | WNS >= 0 | -0.194 ns before hold repair | P2 |
-| `clk_out` setup at slow, 50 MHz | WNS >= 0 | +5.736 ns | P2 |
-| throughput | mean <= 66 cycles per beam pair | 64.92 | bench `test=workload` |
-| starting utilization | 52% | 52.0% | P2 |
-| outline aspect | 1.5:1 | 1.499:1 (3643.68 um by 2430.54 um) | P2 |
-| SRAM area | >= 3,933,000 um2 | 3,933,069 um2 | P2 |
-| cells | about 32,000 | 44,415 synthesized, 54,406 placed | P2 (S1 for the choice of two lanes) |
-| `clk_core` insertion delay | <= 2.7 ns | 2.340 ns, placement parasitics, not yet extracted | C1 |
-| `clk_core` skew | <= 0.6 ns | 0.250 ns over every sink, SRAM clock pins included | C1 |
-| static IR drop | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not routed | |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.364 ns | `signoff run` slack |
+| hold, func, fast and slow corners | WNS >= 0 | +0.094 ns (fast), +0.332 ns (slow) | `signoff run` slack |
+| shift mode, setup and hold | WNS >= 0 at 25 MHz | +4.254 ns, +0.094 ns | `signoff run` slack |
+| port budgets, crossings, SDC, exceptions | as the limits file | pass | `signoff run` |
+| slew and capacitance | Liberty and SDC limits | 10 slew and 4 capacitance misses, worst 1.70 ns against 0.595 ns | `signoff run` electrical, open |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.607 ns, extracted | `make check-clock` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.386 ns, extracted | `make check-clock` |
+| throughput | mean <= 66 cycles per beam pair | 64.92 | `signoff run` goals |
+| starting utilization | 52% | 52.0% | floorplan log, `make check-floorplan` |
+| outline aspect | 1.5:1 | 1.502:1, core 3628.32 um by 2415.42 um | floorplan log |
+| SRAM area | >= 3,933,000 um2 | 3,933,069 um2 | `signoff run` goals |
+| cells | about 32,000 | 44,537 synthesized, 59,081 placed | `signoff run` size |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.046% | `signoff run` ir |
+| DRC | clean | clean, main rules (extra rules left out) | `signoff run` drc |
+| LVS, antennas, routing | clean | clean | `signoff run` |
+| coverage | 90% of lines and branches | 99.7% and 96.7% | `signoff run` coverage |
+| mutants | as `signoff` requires | pass, 6 survivors analysed | `signoff run` mutants |
+| RC of estimate against extraction | within 10% per layer | within 1.0% on Metal2 to Metal5 | `make correlation` |
+| global-route setup against extracted | within 0.3 ns | 0.045 ns (flow's extraction), 0.197 ns (sign-off after the ECO) | `make correlation` |
+| scan shift through all nine chains | every chain | 9 of 9 chains pass on the final netlist | `make scan-shift` |
+| four-state simulation | no unknown control output after reset | pass (RTL), its fault cases caught | `make four-state` |
 
 ## Status
 
-Done: the specification, interface, micro-architecture and review table
-(`doc/`), the Python model, the RTL at full size, the self-checking
-testbench (coverage 99.7% of lines and 97% of branches, mutants 26 of 30
-and 18 of 20), the constraints for `func` and `shift`, the flow from kit
-set-up through synthesis, floorplan, scan replacement, power grid,
-placement and scan-chain stitching, the floorplan check, the four-state
-simulation and the scan-shift simulation, and continuous integration.
+RTL freeze is declared at commit eeb4319. The frozen cell area, die and core
+are in `runs/freeze.rst`. Later changes of RTL are made as ECOs.
 
-The clock tree stage and its check (`make cts`, `make check-clock`) exist
-and were run once on the stitched P1 netlist (run C1), outside `make`'s own
-chain of stages. Open: routing, GDS, the whole sign-off run in both modes,
-the clock and correlation scripts, coverage in CI, `make signoff` and the
-RTL freeze. No whole sign-off run has been made yet, so `signoff/pending`
-does not exist yet.
+Closed: the trial netlist, and the cases of the second review of the plan
+(design review cases 10 to 14, `doc/design_review.rst`).
+
+Open: the first full pass reached GDS and a whole `signoff run` in both
+modes at the slow, typical and fast corners. Its only failures are the
+electrical check (slew and capacitance at a few SRAM inputs and read-data
+flip-flops) and the record of the main figures, which a whole run with
+`--record` has not yet written. Both stand in `signoff/pending`. The ECO
+stage was improved after R2 and cut the electrical misses from 14 to 5 on
+R2's routed database (run R3, working folder, not a whole sign-off run).
+Also open: a buffer beside each SRAM input driven by a hold delay cell over a
+long wire, the kit's extra DRC rules and density, and the record.
 
 ## Known weaknesses
 
-- `lost_stacks` counts one stack too many when `rst_out_n` is asserted 4 to
-  7 `clk_core` cycles after `rst_core_n` is released, with the FIFO empty
-  and its read pointer not at a multiple of 16. After the core reset the
-  write side still sees the old synchronized read pointer. The RTL is not
-  fixed yet and no bench run covers the case.
-- Mutants left alive: `header_seen` set while a header is pending, the
-  clock of one SRAM inverted, the read-pointer synchronizer left unreset,
-  two counter clock gates held open and a late drain request. Each was
-  analysed as unobservable at the ports with legal inputs, except the
-  unreset synchronizer, which shows only through the defect above.
+- Slew and capacitance: R2 has 10 slew misses (worst 1.70 ns against
+  0.595 ns at `u_group0.u_sram_power.u_macro/A_BIST_ADDR[4]`) and 4
+  capacitance misses (read-data flip-flops at 0.31 pF against 0.30 pF). R3
+  leaves three BIST data inputs driven by hold delay cells over long wires,
+  one `A_BIST_MEN` on an `sg13g2_buf_16`, and one SRAM data output at
+  0.07 pF against 0.06 pF.
+- The kit's extra DRC rules were left out (`[decks] extra_rules = false`),
+  as a release run leaves them out above 10,000 cells. Density was not
+  checked and the block has no metal fill.
+- Antennas are judged by `check_antennas` on the technology LEF. The
+  SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
+  deck was not run on the GDS.
+- The per-layer RC of the estimate is fitted to this block's own extraction
+  of run R1 and held on R2; it is not an independent calibration.
+  TopMetal1 carries the clock trunk but only two signal nets and is not
+  fitted.
+- The stage margins come from one run (R2) and are measured against
+  sign-off after the ECO, which recovered 0.11 ns of setup.
+- `clk_core` insertion delay is 2.607 ns against 2.7 ns. The worst sinks
+  sit behind clock gates whose registers are spread far from their SRAM or
+  lane, as the placer puts ingress registers 640 to 1,900 um from the west
+  edge (plan: 200 um) and some read-data registers far from their SRAM.
+- Equivalence (`signoff run` equiv) rests on random simulation for 299 of
+  19,816 compare points, and compares with `scan_en` low only.
+- Mutants left alive: an inverted SRAM clock (unobservable in zero-delay
+  simulation, caught by timing), the FIFO's read-pointer synchronizer left
+  unreset (now masked by the lost-stack fix), two counter clock-gate reset
+  mutants, a drain state bit stuck at 0 in a compare that only an unused
+  state reaches, and a late drain request. Each was analysed as
+  unobservable at the ports with legal inputs.
 - Every beam interval in a burst is 65 cycles. The plan's 64-cycle case
   was not built.
-- The synthesized cell count (44,415) lies above the requirements' estimate
-  of about 32,000, while the cell area (0.62 mm2) lies within the plan.
-  One lane would give 31,758 cells but misses the throughput goal (run S1).
-- The placer spreads the ingress registers 640 to 1,900 um from the west
-  edge, where the plan wants the first register within 200 um, and a few
-  read-data registers far from their SRAM. Timing is met without fences
-  so far.
-- Hold is repaired in the clock tree stage (C1: +0.100 ns at fast), but
-  only with placement parasitics. IR drop is not yet measured.
-- Per-layer RC for estimation is the kit flow's correlation, whose Metal1
-  to Metal3 resistances differ from the extraction rules by a factor of 4
-  to 12. The correlation against extraction on this block has not been
-  measured.
+- The synthesized cell count (44,537) lies above the requirements' estimate
+  of about 32,000, while the cell area (0.62 mm2) lies within the plan. One
+  lane would give 31,758 cells but misses the throughput goal (run S1).
+- The timing views (`make views`) are written one corner a session but were
+  not read back by a chip-level run, and are not committed.
 
 ## Use
 
     make ci          # the test command: model tests, the four-state simulation,
-                     # sign-off of lock, design, bench and mutants, the flow through
-                     # global placement with its checks, and signoff --early
-    make place       # the flow to the placed database in build/ebla_dds
+                     # sign-off of lock, design, bench, coverage and mutants, the
+                     # flow through global placement with its checks, and signoff --early
+    make signoff     # the flow to GDS and views, signoff run, and every own check
+    make gds         # the flow to build/ebla_dds/9_final.gds
     make bench       # the testbench through signoff
-    make early       # signoff --early on 5_2_place.odb
-    make stitch      # scan chains stitched by location (5_3_stitch.odb)
-    make scan-shift  # scan shift through all nine chains of the stitched netlist
+    make check-clock # insertion delay, skew and clock fanout of CLOCK_DB
+    make scan-shift  # scan shift through all nine chains of SCAN_DESIGN
+    make correlation # estimate against extraction, and stage margins against sign-off
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so
 runs repeat exactly. A stage reruns when the content of its inputs or
-settings changes. `build/` may be a link to a cache folder.
+settings changes. `build/` may be a link to a cache folder. The stages are
+kit set-up, synthesis, floorplan, scan replacement, power grid, global and
+detailed placement, scan stitching, clock tree, global route, detailed
+route, timing ECO on the routed database, final database and GDS, and the
+timing views (LEF, Liberty and SPEF for each corner, written one corner a
+session).
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the project's
 sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
-KLayout, Python 3.11 with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`
-with the OpenROAD flow scripts' platform in `$FLOW_HOME`. `.ci/run`
-installs pytest.
+KLayout, Python 3.11 with pytest and NumPy, and the IHP SG13G2 kit in
+`$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
+`.ci/run` installs pytest.
 
 ## Layout of the repository
 
@@ -112,9 +141,9 @@ installs pytest.
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact Python model, its tests and the vector generator |
 | `constraints/` | the SDC for `func` and `shift` |
-| `flow/` | kit set-up, synthesis and the OpenROAD stages |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table, run records, layout picture |
+| `flow/` | kit set-up, synthesis, the OpenROAD stages and the flow checks |
+| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `doc/` | specification, interface, micro-architecture, design review, integration notes |
+| `runs/` | run table, run records, layout pictures |
 | `tests/scan_shift/`, `tests/four_state/` | the scan-shift and four-state simulations |
 | `tests/cases/` | model vectors and generated bad inputs for the project's checks |
