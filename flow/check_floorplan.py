@@ -132,7 +132,9 @@ for (_, west), (east, _) in zip(edges, edges[1:]):
             miss(f"column gap {box_text(gap, dbu)} is not covered by soft blockages")
         for inst in block.getInsts():
             master = inst.getMaster()
-            if master.getType() == "BLOCK" or master.getName() in ties or not inst.isPlaced():
+            # fill and antenna diodes are no logic, and the final database has both
+            if master.getType() in ("BLOCK", "CORE_SPACER", "CORE_ANTENNACELL") or master.getName() in ties \
+                    or not inst.isPlaced():
                 continue
             if inside(gap, rect(inst.getBBox())) and not (design.isBuffer(master) or design.isInverter(master)):
                 miss(f"{inst.getName()} ({master.getName()}) is logic in the column gap {box_text(gap, dbu)}")

@@ -79,3 +79,13 @@ the placed design area, SRAMs included.
      - 0
      - 4,859,661
      - ``r2_first_pass.rst``
+   * - R3
+     - 375157e ECO stage on R2's routed database
+     - ECO and final, ``signoff run --only slack,electrical``
+     - +0.364
+     - 0
+     - +0.094
+     - 0
+     - not run
+     - not measured
+     - ``r3_eco.rst``

@@ -60,6 +60,12 @@ and record::
    fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_group2.cross_read[27]$_DFF_PN0_/Q 308.3 fF (at most 300), u_group2.cross_read[28]$_DFF_PN0_/Q 307.5 fF (at most 300)
    error run: runs/signoff.csv has no row for ebla_dds: run once with --record, and commit it
 
+A second whole ``signoff run --record`` on the working checkout's R2
+database wrote the 14 main figures to ``runs/signoff.csv``. With the
+electrical misses in ``signoff/pending`` it read electrical as open and
+failed only on the pending row of the record itself, which was then
+removed.
+
 The ECO's slew repair split the net of ``bist_addr[4]`` with a new
 ``sg13g2_buf_1`` (``fanout29190``) that drives 900 um to the next buffer.
 The new net had no extracted parasitics during the repair, so the weak
@@ -151,6 +157,8 @@ Own checks
      - pass on the RTL; its fault cases (two outputs without reset) both caught
    * - ``make check-power-sources``
      - pass: the feed points generated from the final database equal the committed ones (2,400 on VDD, 2,304 on VSS)
+   * - ``make check-floorplan``
+     - failed in the clone's ``make signoff`` with 21,771 misses, every one a filler cell or an input antenna diode counted as logic in a column gap, because the check was written for the placed database; with fill and diodes left out (commit after 375157e) it passes on the clone's final database: starting utilization 0.5200, die aspect 1.4991
    * - ``make correlation``
      - per-layer RC pass; ``stage_slack.py`` at bafd111 failed to read sign-off's figure names, which carry the corner; fixed in 375157e, after which it passed on the same files
 

@@ -20,7 +20,10 @@ and scan buses in the column gaps.
 Figures come from run R2 (see `runs/README.rst` and `runs/r2_first_pass.rst`),
 built by `make signoff` from commit bafd111 with `THREADS=8`. The block is
 not signed off: `signoff run` failed only the electrical check and the
-record of the main figures, and both now stand in `signoff/pending`.
+record of the main figures. A second whole run on the same database with
+`--record` wrote `runs/signoff.csv`, and the electrical misses stand in
+`signoff/pending`, so that run read SIGNOFF OPEN but for the record row of
+the pending list, which is now removed.
 
 | Target | Limit | Result (R2) | Judged by |
 |---|---|---|---|
@@ -51,18 +54,17 @@ record of the main figures, and both now stand in `signoff/pending`.
 RTL freeze is declared at commit eeb4319. The frozen cell area, die and core
 are in `runs/freeze.rst`. Later changes of RTL are made as ECOs.
 
-Closed: the trial netlist, and the cases of the second review of the plan
-(design review cases 10 to 14, `doc/design_review.rst`).
+Closed: the trial netlist; the cases of the second review of the plan
+(design review cases 10 to 14 in `doc/design_review.rst`); the first full
+pass (run R2): scan chains, clock tree, routing, GDS and a whole
+`signoff run` in both modes at the slow, typical and fast corners, the
+project's own checks, coverage in CI and the RTL freeze.
 
-Open: the first full pass reached GDS and a whole `signoff run` in both
-modes at the slow, typical and fast corners. Its only failures are the
-electrical check (slew and capacitance at a few SRAM inputs and read-data
-flip-flops) and the record of the main figures, which a whole run with
-`--record` has not yet written. Both stand in `signoff/pending`. The ECO
-stage was improved after R2 and cut the electrical misses from 14 to 5 on
-R2's routed database (run R3, working folder, not a whole sign-off run).
-Also open: a buffer beside each SRAM input driven by a hold delay cell over a
-long wire, the kit's extra DRC rules and density, and the record.
+Open, listed in `signoff/pending`: the electrical check. R2 failed it on
+10 slew and 4 capacitance misses. The ECO stage was improved after R2 (commit 375157e) and left 4
+slew misses and 1 capacitance miss on R2's routed database (run R3, slack
+and electrical only). The rest need a buffer beside the SRAM pin, placed
+with the extracted load in view.
 
 ## Known weaknesses
 
