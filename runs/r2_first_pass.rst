@@ -152,15 +152,17 @@ Own checks
    * - ``make check-clock`` (extracted, slow)
      - pass: insertion 2.607 ns, skew 0.386 ns, widest clock net 8 pins
    * - ``make scan-shift``
-     - pass: 9 of 9 chains shifted through the final netlist (build 335 s, simulation 84 s)
+     - pass: 9 of 9 chains shifted through the final netlist (287 s)
    * - ``make four-state``
      - pass on the RTL; its fault cases (two outputs without reset) both caught
    * - ``make check-power-sources``
      - pass: the feed points generated from the final database equal the committed ones (2,400 on VDD, 2,304 on VSS)
    * - ``make check-floorplan``
-     - failed in the clone's ``make signoff`` with 21,771 misses, every one a filler cell or an input antenna diode counted as logic in a column gap, because the check was written for the placed database; with fill and diodes left out (commit after 375157e) it passes on the clone's final database: starting utilization 0.5200, die aspect 1.4991
+     - failed in the clone's ``make signoff`` with 21,771 misses, every one a filler cell or an input antenna diode counted as logic in a column gap, because the check was written for the placed database; with fill and diodes left out (commit be995e6) it passes on the clone's final database: starting utilization 0.5200, die aspect 1.4991
    * - ``make correlation``
      - per-layer RC pass; ``stage_slack.py`` at bafd111 failed to read sign-off's figure names, which carry the corner; fixed in 375157e, after which it passed on the same files
 
-In the clone's ``make signoff`` the own checks ran after ``signoff run``;
-those above were run on the working checkout's identical final database.
+All of these ran in the clone's ``make signoff`` after ``signoff run``,
+which then ended with an error for the two failed checks. The fixed
+floorplan check and ``stage_slack.py`` were run afterwards on the clone's
+files.
