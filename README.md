@@ -64,7 +64,9 @@ Open, listed in `signoff/pending`: the electrical check. R2 failed it on
 10 slew and 4 capacitance misses. The ECO stage was improved after R2 (commit 375157e) and left 4
 slew misses and 1 capacitance miss on R2's routed database (run R3, slack
 and electrical only). The rest need a buffer beside the SRAM pin, placed
-with the extracted load in view.
+with the extracted load in view. `signoff/pending` also notes that the
+locked cell limit (64,000) differs from the requirements' estimate of about
+32,000 instances. No check fails on it.
 
 ## Known weaknesses
 
