@@ -20,10 +20,10 @@ and scan buses in the column gaps.
 Figures come from run R2 (see `runs/README.rst` and `runs/r2_first_pass.rst`),
 built by `make signoff` from commit bafd111 with `THREADS=8`. The block is
 not signed off: `signoff run` failed only the electrical check and the
-record of the main figures. A second whole run on the same database with
-`--record` wrote `runs/signoff.csv`, and the electrical misses stand in
-`signoff/pending`, so that run read SIGNOFF OPEN but for the record row of
-the pending list, which is now removed.
+record of the main figures. A second whole run with `--record` on the same
+database wrote `runs/signoff.csv`. It listed electrical as open, from
+`signoff/pending`, and failed only on the pending row of the record, which
+had become stale and is now removed.
 
 | Target | Limit | Result (R2) | Judged by |
 |---|---|---|---|
@@ -36,7 +36,7 @@ the pending list, which is now removed.
 | `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.386 ns, extracted | `make check-clock` |
 | throughput | mean <= 66 cycles per beam pair | 64.92 | `signoff run` goals |
 | starting utilization | 52% | 52.0% | floorplan log, `make check-floorplan` |
-| outline aspect | 1.5:1 | 1.502:1, core 3628.32 um by 2415.42 um | floorplan log |
+| outline aspect | 1.5:1 | core 1.502:1 (3628.32 um by 2415.42 um), die 1.499:1 | floorplan log, `make check-floorplan` |
 | SRAM area | >= 3,933,000 um2 | 3,933,069 um2 | `signoff run` goals |
 | cells | about 32,000 | 44,537 synthesized, 59,081 placed | `signoff run` size |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.046% | `signoff run` ir |
