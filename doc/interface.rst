@@ -393,11 +393,20 @@ one waits are merged into it, and their clear bits are combined by OR.
 Throughput
 ~~~~~~~~~~
 
-In a burst of back-to-back beam packets for open or idle cells, the block
-accepts a beam packet every 64 or 65 cycles of ``clk_core``, which meets the
-mean of at most 66 cycles per beam pair. ``s_axis_tready`` may fall for one
-cycle at a packet boundary. The output carries at most one beat per cycle of
-``clk_out``, and a stack packet can have idle cycles between its beats.
+The block accepts at most one beat every second cycle of ``clk_core``, since
+the lane takes the two bins of a beat in consecutive cycles. Every beam
+packet takes a window of 128 lane cycles from its first beat, even when it
+ends early, and no packet of either kind is accepted before the window of the
+last beam packet lets its first beat follow at once. In a burst of
+back-to-back beam packets for open or idle cells, the first beat of each beam
+packet is therefore accepted exactly 128 cycles after that of the one before,
+with ``s_axis_tready`` low in every second cycle and high in the others. This
+meets the mean of at most 128 cycles per beam pair. After a short beam
+packet, the first beat of the next packet, of either kind, is accepted no
+earlier than 128 cycles after the short packet's first beat.
+
+The output carries at most one beat per cycle of ``clk_out``, and a stack
+packet can have idle cycles between its beats.
 
 Resets
 ------

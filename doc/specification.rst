@@ -42,7 +42,7 @@ Targets
    * - ``clk_core`` skew
      - at most 0.6 ns over every sink, SRAM clock pins included
    * - throughput
-     - mean of at most 66 ``clk_core`` cycles per beam pair in a burst
+     - mean of at most 128 ``clk_core`` cycles per beam pair in a burst
    * - outline
      - a rectangle of 1.5:1 at 52% starting utilization, fixed at RTL freeze
    * - static IR drop
@@ -67,13 +67,13 @@ Data flow
      - 64 entries of state, look count and reference exponent, with a bypass for back-to-back beams of one cell, and the closed-stack queue
    * - aligner
      - ``ebla_aligner``
-     - stack bin from input bin and shift, dropped bins, exponent difference, steering of each bin to its lane, the one-cycle hold
-   * - lanes
-     - ``ebla_lane`` (``LANES`` copies)
+     - stack bin from input bin and shift, out-of-range bins as idle cycles, exponent difference, the two bins of a beat in consecutive cycles
+   * - lane
+     - ``ebla_lane``
      - products, exponent scaling, the accumulate loop with forwarding and saturation
    * - bank groups
      - ``ebla_bank_group`` (4 copies)
-     - two SRAM wrappers, port arbitration, read-data registers
+     - two SRAM wrappers, port arbitration, read-data registers, the write-back register and its forward select
    * - drain
      - ``ebla_drain``
      - read and clear of closed stacks, gather, status packets, FIFO write with credits
@@ -90,9 +90,11 @@ Data flow
      - ``ebla_sram_2048x64``, ``ebla_clock_gate``, ``ebla_sync``, ``ebla_reset_sync``
      - the SRAM macro, the clock gate cell and the synchronizers
 
-``LANES`` is 2. With one lane the crossbar is 4:1 and a beam pair takes 128
-cycles, which misses the throughput target, so one lane is only a fallback
-for size.
+The lane count ``LANES`` is the sizing parameter. Trial synthesis gave
+44,009 cells with two lanes and 31,758 with one, against the stated size of
+about 32,000 instances, so ``LANES`` is 1 and a beam pair takes 128 cycles,
+as the requirements allow for one lane. The two-lane build was taken to a
+routed layout in run R2 and is kept in the run records only.
 
 Word sizes
 ----------
@@ -115,8 +117,8 @@ has no bias for symmetric data.
 Accumulator banks
 -----------------
 
-Group g holds stack bins b with b mod 4 = g, so the two bins of one beat never
-meet in a group and each lane visits its two groups in turn. The word address
+Group g holds stack bins b with b mod 4 = g, so two adjacent bins never meet
+in a group and the lane visits the four groups in turn. The word address
 is cell * 32 + b / 4, which fills the 2,048 words exactly (64 cells, 32
 words per cell and group).
 
@@ -136,10 +138,9 @@ words per cell and group).
 Both SRAMs of a group are read and written together at the same address
 with full-word writes, so the byte masks are tied to all ones.
 
-With two lanes the aligner sends the even stack bin of each beat to lane 0
-and the odd one to lane 1. Lane 0 then meets only groups 0 and 2, and lane 1
-only groups 1 and 3, so the crossbar is 2:1 in each direction and a word is
-never in flight in two lanes.
+The lane reaches the four groups through a one-to-four crossbar. Its read
+address and write-back word are broadcast to all four groups with a request
+line for each, and each group returns its read data on its own bus.
 
 Accumulate loop
 ---------------
@@ -156,31 +157,93 @@ Accumulate loop
    * - t+2
      - group-to-lane mux, forward select, 32-bit add and saturation, registered in the lane
    * - t+3
-     - the SRAM captures the write-back through the lane-to-group mux
+     - the SRAM captures the write-back from the lane, or the group's write-back register captures it
+   * - t+4
+     - the SRAM captures a write-back held for one cycle
 
-Within a beam a group is read every second cycle and its write-backs take
-the free slots between. Every bank port is then fully used, so a group must
-never be read in two consecutive cycles. The plan held a new beam for one
-cycle where its first read would follow a read of the same group. The
-ingress instead leaves one cycle between every two packets, in which it
-reads the next header, and that cycle already keeps the last read of a beam
-and the first read of the next apart. A write-back that meets a read waits
-one cycle, so the loop never exceeds four cycles, and RTL assertions in each
-bank group check that no group takes two accesses in one cycle, that no lane
-reads a group in two consecutive cycles and that no write-back comes later
-than four cycles after its read.
+The lane takes one stack bin per cycle in stack order, so within a beam a
+group is read every fourth cycle and its write-back at t+3 falls in a free
+slot. Every beam packet takes exactly 128 lane cycles, since bins shifted out
+of range and bins missing from a short packet stay as idle cycles. A beam
+boundary therefore starts on a multiple of four cycles from the previous one,
+and no more than two beams meet within the four cycles of the loop.
 
-A read of a word whose update is still in flight takes the newest value
-through the forward select. Only the results of the reads two and three
-cycles earlier can still be in flight at the add, so the lane keeps its last
-three results with their group and address and picks the most recent match.
-Within one beam no word is read twice, so a match happens only where two
-beams of one cell follow each other with shifts that make their bins meet.
+Let beam A read in cycles 0 to 127 and beam B in cycles 128 to 255, with
+shifts sA and sB. The read in cycle c of beam A hits group (c + sA) mod 4,
+and that of beam B group (c + sB) mod 4. With the shift step
+k = (sB - sA) mod 4, the last read of a group by A and its first read by B
+are apart by the cycles below.
 
-A beam pair therefore takes 65 cycles in a burst, and the cell-table lookup
-of the next beam is hidden behind the pipeline of the current one. The
-pipeline of each unit, register by register, is given in the Ebla-DDS
-micro-architecture document.
+.. list-table::
+   :header-rows: 1
+
+   * - Step k
+     - Distance of the last read by A and first read by B of each group
+     - Write-backs of A
+   * - 0
+     - 4 in every group
+     - all at t+3, before B's reads
+   * - 1
+     - 3 in three groups (A's reads in cycles 125, 126, 127), 7 in the fourth
+     - the three write-backs due in cycles 128, 129, 130 meet B's reads and are written one cycle later from the write-back registers
+   * - 2
+     - 2 in two groups (cycles 126, 127), 6 in two
+     - all at t+3, in the two groups at distance 2 one cycle after B's read
+   * - 3
+     - 1 in one group (cycle 127), 5 in three
+     - all at t+3, in the group at distance 1 two cycles after B's read
+
+With k = 1, the write-back of A's read in cycle 127 leaves its group's
+register in cycle 131, while the write-back of B's read in cycle 128 leaves
+the lane for another group in the same cycle. The lane-to-group bus so
+carries one word per cycle, and each group takes at most one access per
+cycle.
+
+A write-back register in each group captures every write-back of its group
+at t+3, with its address, and marks it owed when a read takes the slot. An
+owed word is written at t+4, the next read of that group being four cycles
+after the one that took the slot. RTL assertions in each bank group check
+that no group takes two accesses in one cycle and that no write-back comes
+later than four cycles after its read.
+
+A read of a word whose write-back is still pending takes the pending value
+through the forward select. Within one beam no word is read twice, so this
+happens only where two beams of one cell follow each other and the second
+shift exceeds the first by 125 to 127. The first beam's read of that word
+then lies d = 128 - (sB - sA) cycles before the second beam's read, and the
+pending value is found as below at the second read's add, in the cycle
+after t+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance d
+     - Shift step sB - sA
+     - Pending value at the add
+   * - 1
+     - 127
+     - the lane's result register, loaded at the add of the first read
+   * - 2
+     - 126
+     - the group's write-back register, loaded at t+1 while the SRAM is written
+   * - 3
+     - 125
+     - the group's write-back register, loaded at t and owed, written at t+1
+   * - 4 or more
+     - 124 or less
+     - already in the SRAM at t
+
+The lane compares the group and address of each read with those of the reads
+one, two and three cycles earlier, which stand in its sum, scaled and result
+registers. A match at distance 1 selects the result register in the lane. A
+match at distance 2 or 3 is sent to the group with the read, and the group
+registers it to select its write-back register in place of its read-data
+registers, so that the select adds no wire to the loop's middle stage.
+
+A beam pair therefore takes 128 cycles in a burst, with no idle cycle
+between beams, and the cell-table lookup of the next beam is hidden behind
+the pipeline of the current one. The pipeline of each unit, register by
+register, is given in the Ebla-DDS micro-architecture document.
 
 Stacks and drain
 ----------------

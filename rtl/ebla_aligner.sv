@@ -1,10 +1,6 @@
 module ebla_aligner
   import ebla_pkg::*;
-#(
-  parameter int LANES = 2,
-  localparam int SLOTS = GROUPS / LANES,
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1
-) (
+(
   input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic                                     scan_en,
@@ -17,11 +13,11 @@ module ebla_aligner
   input  logic [SHIFT_BITS-1:0]                    beam_shift,
   input  logic [DIFFERENCE_BITS-1:0]               beam_difference,
 
-  output logic [LANES-1:0]                         bin_valid,
-  output logic [LANES-1:0][SLOT_BITS-1:0]          bin_slot,
-  output logic [LANES-1:0][ADDRESS_BITS-1:0]       bin_address,
-  output logic [LANES-1:0][4*SAMPLE_BITS-1:0]      bin_samples,
-  output logic [LANES-1:0][DIFFERENCE_BITS-1:0]    bin_difference
+  output logic                                     bin_valid,
+  output logic [1:0]                               bin_group,
+  output logic [ADDRESS_BITS-1:0]                  bin_address,
+  output logic [4*SAMPLE_BITS-1:0]                 bin_samples,
+  output logic [DIFFERENCE_BITS-1:0]               bin_difference
 );
 
   // stack bins of input bins 2k and 2k+1
@@ -42,128 +38,82 @@ module ebla_aligner
   assign samples[0] = {beat_data[71:60], beat_data[59:48], beat_data[23:12], beat_data[11:0]};
   assign samples[1] = {beat_data[95:84], beat_data[83:72], beat_data[47:36], beat_data[35:24]};
 
-  if (LANES == 2) begin : g_two
+  // the lane takes the two bins of a beat in consecutive cycles, and an
+  // out-of-range bin keeps its cycle as an idle one
+  logic                         second_valid;
+  logic [1:0]                   second_group;
+  logic [ADDRESS_BITS-1:0]      second_address;
+  logic [4*SAMPLE_BITS-1:0]     second_samples;
+  logic [DIFFERENCE_BITS-1:0]   second_difference;
+  logic                         bin_clk;
+  logic                         second_clk;
 
-    // lane 0 takes the even stack bin, so an odd shift swaps the pair
-    logic swap;
-    logic bin_clk;
+  ebla_clock_gate u_bin_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (beat_valid | second_valid),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
 
-    assign swap = beam_shift[0];
+  ebla_clock_gate u_second_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
 
-    ebla_clock_gate u_bin_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (beat_valid),
-      .scan_en   (scan_en),
-      .gated_clk (bin_clk)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bin_valid <= '0;
-      end else begin
-        bin_valid[0] <= beat_valid & !flush & (swap ? in_range[1] : in_range[0]);
-        bin_valid[1] <= beat_valid & !flush & (swap ? in_range[0] : in_range[1]);
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_valid <= '0;
+      second_valid <= 1'b0;
+    end else begin
+      bin_valid <= (beat_valid ? in_range[0] : second_valid) & !flush;
+      second_valid <= beat_valid & in_range[1] & !flush;
     end
+  end
 
-    always_ff @(posedge bin_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bin_slot <= '0;
-        bin_address <= '0;
-        bin_samples <= '0;
-        bin_difference <= '0;
-      end else begin
-        bin_slot[0] <= swap ? stack_bin[1][1] : stack_bin[0][1];
-        bin_slot[1] <= swap ? stack_bin[0][1] : stack_bin[1][1];
-        bin_address[0] <= swap ? address[1] : address[0];
-        bin_address[1] <= swap ? address[0] : address[1];
-        bin_samples[0] <= swap ? samples[1] : samples[0];
-        bin_samples[1] <= swap ? samples[0] : samples[1];
-        bin_difference[0] <= beam_difference;
-        bin_difference[1] <= beam_difference;
-      end
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_group <= '0;
+      second_address <= '0;
+      second_samples <= '0;
+      second_difference <= '0;
+    end else begin
+      second_group <= stack_bin[1][1:0];
+      second_address <= address[1];
+      second_samples <= samples[1];
+      second_difference <= beam_difference;
     end
+  end
 
-  end else begin : g_one
-
-    // one lane takes the two bins of a beat in consecutive cycles
-    logic                         second_valid;
-    logic [1:0]                   second_slot;
-    logic [ADDRESS_BITS-1:0]      second_address;
-    logic [4*SAMPLE_BITS-1:0]     second_samples;
-    logic [DIFFERENCE_BITS-1:0]   second_difference;
-    logic                         bin_clk;
-    logic                         second_clk;
-
-    ebla_clock_gate u_bin_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (beat_valid | second_valid),
-      .scan_en   (scan_en),
-      .gated_clk (bin_clk)
-    );
-
-    ebla_clock_gate u_second_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (beat_valid),
-      .scan_en   (scan_en),
-      .gated_clk (second_clk)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bin_valid <= '0;
-        second_valid <= 1'b0;
-      end else begin
-        bin_valid[0] <= (beat_valid ? in_range[0] : second_valid) & !flush;
-        second_valid <= beat_valid & in_range[1] & !flush;
-      end
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_group <= '0;
+      bin_address <= '0;
+      bin_samples <= '0;
+      bin_difference <= '0;
+    end else begin
+      bin_group <= beat_valid ? stack_bin[0][1:0] : second_group;
+      bin_address <= beat_valid ? address[0] : second_address;
+      bin_samples <= beat_valid ? samples[0] : second_samples;
+      bin_difference <= beat_valid ? beam_difference : second_difference;
     end
+  end
 
-    always_ff @(posedge second_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        second_slot <= '0;
-        second_address <= '0;
-        second_samples <= '0;
-        second_difference <= '0;
-      end else begin
-        second_slot <= stack_bin[1][1:0];
-        second_address <= address[1];
-        second_samples <= samples[1];
-        second_difference <= beam_difference;
-      end
+  // checks, once the reset has acted
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(beat_valid && second_valid))
+        else $error("aligner: beat arrived while the second bin of the previous one was pending");
     end
-
-    always_ff @(posedge bin_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        bin_slot <= '0;
-        bin_address <= '0;
-        bin_samples <= '0;
-        bin_difference <= '0;
-      end else begin
-        bin_slot[0] <= beat_valid ? stack_bin[0][1:0] : second_slot;
-        bin_address[0] <= beat_valid ? address[0] : second_address;
-        bin_samples[0] <= beat_valid ? samples[0] : second_samples;
-        bin_difference[0] <= beat_valid ? beam_difference : second_difference;
-      end
-    end
-
-    // checks, once the reset has acted
-    logic reset_seen;
-
-    initial reset_seen = 1'b0;
-
-    always @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        reset_seen <= 1'b1;
-      end else if (reset_seen) begin
-        assert (!(beat_valid && second_valid))
-          else $error("aligner: beat arrived while the second bin of the previous one was pending");
-      end
-    end
-
   end
 
 endmodule

@@ -10,6 +10,7 @@ module ebla_bank_group
 
   input  logic                    lane_read,
   input  logic [ADDRESS_BITS-1:0] lane_read_address,
+  input  logic                    lane_forward_held,
   input  logic                    lane_write,
   input  logic [ADDRESS_BITS-1:0] lane_write_address,
   input  logic [BANK_BITS-1:0]    lane_write_data,
@@ -27,7 +28,8 @@ module ebla_bank_group
   input  logic [MACRO_BITS-1:0]   bist_write_data,
   input  logic [MACRO_BITS-1:0]   bist_mask,
 
-  output logic [BANK_BITS-1:0]    read_data
+  output logic [BANK_BITS-1:0]    read_data,
+  output logic [BANK_BITS-1:0]    lane_read_data
 );
 
   localparam int POWER = 2 * GROUP;
@@ -43,9 +45,47 @@ module ebla_bank_group
   logic [MACRO_BITS-1:0]   power_read;
   logic [MACRO_BITS-1:0]   cross_read;
 
+  // write-back register
+  // A write-back that meets a read of this group waits here one cycle. Every
+  // write-back is also kept here, so that a read of the same word up to three
+  // cycles later can take it through the forward select.
+  logic                    held;
+  logic [ADDRESS_BITS-1:0] held_address;
+  logic [BANK_BITS-1:0]    held_data;
+  logic                    held_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= functional_enable & lane_write & lane_read;
+    end
+  end
+
+  ebla_clock_gate u_held_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (lane_write),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_address <= '0;
+      held_data <= '0;
+    end else begin
+      held_address <= lane_write_address;
+      held_data <= lane_write_data;
+    end
+  end
+
   // port select
+  logic lane_write_now;
+
+  assign lane_write_now = lane_write & !lane_read;
   assign read = lane_read | drain_read;
-  assign write = lane_write | drain_write;
+  assign write = lane_write_now | held | drain_write;
   assign memory_enable = functional_enable & (read | write);
 
   always_comb begin
@@ -53,6 +93,8 @@ module ebla_bank_group
       address = lane_read_address;
     end else if (drain_read) begin
       address = drain_read_address;
+    end else if (held) begin
+      address = held_address;
     end else if (lane_write) begin
       address = lane_write_address;
     end else begin
@@ -61,7 +103,15 @@ module ebla_bank_group
   end
 
   // the drain and the initial sweep write zeros
-  assign write_data = lane_write ? lane_write_data : '0;
+  always_comb begin
+    if (held) begin
+      write_data = held_data;
+    end else if (lane_write) begin
+      write_data = lane_write_data;
+    end else begin
+      write_data = '0;
+    end
+  end
 
   ebla_sram_2048x64 u_sram_power (
     .clk                (clk),
@@ -148,6 +198,19 @@ module ebla_bank_group
 
   assign read_data = {cross_read, power_read};
 
+  // forward select, decided a cycle ahead by the lane
+  logic forward_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_select <= 1'b0;
+    end else begin
+      forward_select <= lane_forward_held;
+    end
+  end
+
+  assign lane_read_data = forward_select ? held_data : read_data;
+
   // write-back tracking for the checks below
   logic [4:1] owed;
 
@@ -160,7 +223,7 @@ module ebla_bank_group
       owed[1] <= lane_read;
       owed[2] <= owed[1];
       owed[3] <= owed[2];
-      owed[4] <= owed[3] & !(lane_write & !owed[4]);
+      owed[4] <= owed[3] & !lane_write_now;
     end
   end
 
@@ -174,14 +237,14 @@ module ebla_bank_group
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen && functional_enable) begin
-      assert (32'(lane_read) + 32'(lane_write) + 32'(drain_read) + 32'(drain_write) <= 1)
+      assert (32'(lane_read) + 32'(lane_write_now) + 32'(held) + 32'(drain_read) + 32'(drain_write) <= 1)
         else $error("bank group %0d: two accesses in one cycle", GROUP);
-      assert (!(lane_read && owed[1]))
-        else $error("bank group %0d: lane reads in consecutive cycles", GROUP);
-      assert (!owed[4] || lane_write)
+      assert (!(held && lane_write))
+        else $error("bank group %0d: write-back arrived while the write-back register was still owed", GROUP);
+      assert (!owed[4] || held)
         else $error("bank group %0d: write-back later than four cycles after its read", GROUP);
-      assert (!lane_write || owed[3] || owed[4])
-        else $error("bank group %0d: write-back without a read", GROUP);
+      assert (!lane_write || owed[3])
+        else $error("bank group %0d: write-back not three cycles after a read", GROUP);
     end
   end
 

@@ -1,7 +1,7 @@
 module ebla_dds
   import ebla_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic          clk_core,
   input  logic          rst_core_n,
@@ -36,8 +36,10 @@ module ebla_dds
   output logic [63:0]   bist_dout
 );
 
-  localparam int SLOTS = GROUPS / LANES;
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1;
+  // The loop schedule, with its write-back registers, is built for one lane.
+  if (LANES != 1) begin : g_lanes
+    $error("ebla_dds: LANES must be 1");
+  end
 
   // chains are stitched after placement
   assign scan_so = '0;
@@ -114,9 +116,7 @@ module ebla_dds
   logic                        long_packet;
   logic                        bad_write;
 
-  ebla_ingress #(
-    .LANES (LANES)
-  ) u_ingress (
+  ebla_ingress u_ingress (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
@@ -196,15 +196,13 @@ module ebla_dds
   );
 
   // aligner
-  logic [LANES-1:0]                        bin_valid;
-  logic [LANES-1:0][SLOT_BITS-1:0]         bin_slot;
-  logic [LANES-1:0][ADDRESS_BITS-1:0]      bin_address;
-  logic [LANES-1:0][4*SAMPLE_BITS-1:0]     bin_samples;
-  logic [LANES-1:0][DIFFERENCE_BITS-1:0]   bin_difference;
+  logic                        bin_valid;
+  logic [1:0]                  bin_group;
+  logic [ADDRESS_BITS-1:0]     bin_address;
+  logic [4*SAMPLE_BITS-1:0]    bin_samples;
+  logic [DIFFERENCE_BITS-1:0]  bin_difference;
 
-  ebla_aligner #(
-    .LANES (LANES)
-  ) u_aligner (
+  ebla_aligner u_aligner (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
@@ -216,48 +214,42 @@ module ebla_dds
     .beam_shift      (beam_shift),
     .beam_difference (beam_difference),
     .bin_valid       (bin_valid),
-    .bin_slot        (bin_slot),
+    .bin_group       (bin_group),
     .bin_address     (bin_address),
     .bin_samples     (bin_samples),
     .bin_difference  (bin_difference)
   );
 
-  // lanes, group g served by lane g mod LANES in slot g div LANES
-  logic [LANES-1:0][SLOTS-1:0]                    lane_read;
-  logic [LANES-1:0][ADDRESS_BITS-1:0]             lane_read_address;
-  logic [LANES-1:0][SLOTS-1:0][BANK_BITS-1:0]     lane_read_data;
-  logic [LANES-1:0][SLOTS-1:0]                    lane_write;
-  logic [LANES-1:0][SLOTS-1:0][ADDRESS_BITS-1:0]  lane_write_address;
-  logic [LANES-1:0][SLOTS-1:0][BANK_BITS-1:0]     lane_write_data;
-  logic [LANES-1:0][3:0]                          lane_saturated;
-  logic [GROUPS-1:0][BANK_BITS-1:0]               group_read_data;
+  // lane, with a one-to-four crossbar to the groups
+  logic [GROUPS-1:0]                  lane_read;
+  logic [ADDRESS_BITS-1:0]            lane_read_address;
+  logic [GROUPS-1:0]                  lane_forward_held;
+  logic [GROUPS-1:0][BANK_BITS-1:0]   lane_read_data;
+  logic [GROUPS-1:0]                  lane_write;
+  logic [ADDRESS_BITS-1:0]            lane_write_address;
+  logic [BANK_BITS-1:0]               lane_write_data;
+  logic [3:0]                         lane_saturated;
+  logic [GROUPS-1:0][BANK_BITS-1:0]   group_read_data;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign lane_read_data[lane][slot] = group_read_data[lane + LANES * slot];
-    end
-
-    ebla_lane #(
-      .LANES (LANES)
-    ) u_lane (
-      .clk            (clk_core),
-      .rst_n          (core_rst_n),
-      .scan_en        (scan_en),
-      .flush          (bist_active),
-      .bin_valid      (bin_valid[lane]),
-      .bin_slot       (bin_slot[lane]),
-      .bin_address    (bin_address[lane]),
-      .bin_samples    (bin_samples[lane]),
-      .bin_difference (bin_difference[lane]),
-      .read_request   (lane_read[lane]),
-      .read_address   (lane_read_address[lane]),
-      .read_data      (lane_read_data[lane]),
-      .write_request  (lane_write[lane]),
-      .write_address  (lane_write_address[lane]),
-      .write_data     (lane_write_data[lane]),
-      .saturated      (lane_saturated[lane])
-    );
-  end
+  ebla_lane u_lane (
+    .clk            (clk_core),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .flush          (bist_active),
+    .bin_valid      (bin_valid),
+    .bin_group      (bin_group),
+    .bin_address    (bin_address),
+    .bin_samples    (bin_samples),
+    .bin_difference (bin_difference),
+    .read_request   (lane_read),
+    .read_address   (lane_read_address),
+    .forward_held   (lane_forward_held),
+    .read_data      (lane_read_data),
+    .write_request  (lane_write),
+    .write_address  (lane_write_address),
+    .write_data     (lane_write_data),
+    .saturated      (lane_saturated)
+  );
 
   // drain
   logic [GROUPS-1:0]           drain_read;
@@ -270,9 +262,7 @@ module ebla_dds
   logic                        fifo_empty;
   logic                        output_flush;
 
-  ebla_drain #(
-    .LANES (LANES)
-  ) u_drain (
+  ebla_drain u_drain (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -314,11 +304,12 @@ module ebla_dds
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .functional_enable   (functional_enable),
-    .lane_read           (lane_read[0 % LANES][0 / LANES]),
-    .lane_read_address   (lane_read_address[0 % LANES]),
-    .lane_write          (lane_write[0 % LANES][0 / LANES]),
-    .lane_write_address  (lane_write_address[0 % LANES][0 / LANES]),
-    .lane_write_data     (lane_write_data[0 % LANES][0 / LANES]),
+    .lane_read           (lane_read[0]),
+    .lane_read_address   (lane_read_address),
+    .lane_forward_held   (lane_forward_held[0]),
+    .lane_write          (lane_write[0]),
+    .lane_write_address  (lane_write_address),
+    .lane_write_data     (lane_write_data),
     .drain_read          (drain_read[0]),
     .drain_read_address  (drain_read_address),
     .drain_write         (drain_write[0]),
@@ -330,7 +321,8 @@ module ebla_dds
     .bist_address        (bist_addr),
     .bist_write_data     (bist_din),
     .bist_mask           (bist_bm),
-    .read_data           (group_read_data[0])
+    .read_data           (group_read_data[0]),
+    .lane_read_data      (lane_read_data[0])
   );
 
   ebla_bank_group #(
@@ -340,11 +332,12 @@ module ebla_dds
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .functional_enable   (functional_enable),
-    .lane_read           (lane_read[1 % LANES][1 / LANES]),
-    .lane_read_address   (lane_read_address[1 % LANES]),
-    .lane_write          (lane_write[1 % LANES][1 / LANES]),
-    .lane_write_address  (lane_write_address[1 % LANES][1 / LANES]),
-    .lane_write_data     (lane_write_data[1 % LANES][1 / LANES]),
+    .lane_read           (lane_read[1]),
+    .lane_read_address   (lane_read_address),
+    .lane_forward_held   (lane_forward_held[1]),
+    .lane_write          (lane_write[1]),
+    .lane_write_address  (lane_write_address),
+    .lane_write_data     (lane_write_data),
     .drain_read          (drain_read[1]),
     .drain_read_address  (drain_read_address),
     .drain_write         (drain_write[1]),
@@ -356,7 +349,8 @@ module ebla_dds
     .bist_address        (bist_addr),
     .bist_write_data     (bist_din),
     .bist_mask           (bist_bm),
-    .read_data           (group_read_data[1])
+    .read_data           (group_read_data[1]),
+    .lane_read_data      (lane_read_data[1])
   );
 
   ebla_bank_group #(
@@ -366,11 +360,12 @@ module ebla_dds
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .functional_enable   (functional_enable),
-    .lane_read           (lane_read[2 % LANES][2 / LANES]),
-    .lane_read_address   (lane_read_address[2 % LANES]),
-    .lane_write          (lane_write[2 % LANES][2 / LANES]),
-    .lane_write_address  (lane_write_address[2 % LANES][2 / LANES]),
-    .lane_write_data     (lane_write_data[2 % LANES][2 / LANES]),
+    .lane_read           (lane_read[2]),
+    .lane_read_address   (lane_read_address),
+    .lane_forward_held   (lane_forward_held[2]),
+    .lane_write          (lane_write[2]),
+    .lane_write_address  (lane_write_address),
+    .lane_write_data     (lane_write_data),
     .drain_read          (drain_read[2]),
     .drain_read_address  (drain_read_address),
     .drain_write         (drain_write[2]),
@@ -382,7 +377,8 @@ module ebla_dds
     .bist_address        (bist_addr),
     .bist_write_data     (bist_din),
     .bist_mask           (bist_bm),
-    .read_data           (group_read_data[2])
+    .read_data           (group_read_data[2]),
+    .lane_read_data      (lane_read_data[2])
   );
 
   ebla_bank_group #(
@@ -392,11 +388,12 @@ module ebla_dds
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .functional_enable   (functional_enable),
-    .lane_read           (lane_read[3 % LANES][3 / LANES]),
-    .lane_read_address   (lane_read_address[3 % LANES]),
-    .lane_write          (lane_write[3 % LANES][3 / LANES]),
-    .lane_write_address  (lane_write_address[3 % LANES][3 / LANES]),
-    .lane_write_data     (lane_write_data[3 % LANES][3 / LANES]),
+    .lane_read           (lane_read[3]),
+    .lane_read_address   (lane_read_address),
+    .lane_forward_held   (lane_forward_held[3]),
+    .lane_write          (lane_write[3]),
+    .lane_write_address  (lane_write_address),
+    .lane_write_data     (lane_write_data),
     .drain_read          (drain_read[3]),
     .drain_read_address  (drain_read_address),
     .drain_write         (drain_write[3]),
@@ -408,7 +405,8 @@ module ebla_dds
     .bist_address        (bist_addr),
     .bist_write_data     (bist_din),
     .bist_mask           (bist_bm),
-    .read_data           (group_read_data[3])
+    .read_data           (group_read_data[3]),
+    .lane_read_data      (lane_read_data[3])
   );
 
   // SRAM n is group n / 2, power when n is even

@@ -1,8 +1,6 @@
 module ebla_drain
   import ebla_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
@@ -45,7 +43,7 @@ module ebla_drain
   input  logic                               short_packet,
   input  logic                               long_packet,
   input  logic                               bad_write,
-  input  logic [4*LANES-1:0]                 saturated
+  input  logic [3:0]                         saturated
 );
 
   typedef enum logic [1:0] {
@@ -267,10 +265,8 @@ module ebla_drain
     event_count = '0;
     event_count[0] = 2'(short_packet);
     event_count[1] = 2'(long_packet);
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int word = 0; word < 4; word++) begin
-        event_count[2+word] = event_count[2+word] + 2'(saturated[4*lane+word]);
-      end
+    for (int word = 0; word < 4; word++) begin
+      event_count[2+word] = 2'(saturated[word]);
     end
     event_count[6] = 2'(bad_write);
     event_count[7] = 2'(lost_event);

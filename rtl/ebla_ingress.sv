@@ -1,8 +1,6 @@
 module ebla_ingress
   import ebla_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
@@ -58,9 +56,8 @@ module ebla_ingress
   output logic                       bad_write
 );
 
-  // idle cycles forced after a beat that leaves for the aligner
-  localparam logic [1:0] BEAT_GAP = (LANES == 2) ? 2'd0 : 2'd1;
-  localparam logic [1:0] BOUNDARY_GAP = BEAT_GAP + 2'd1;
+  // idle cycle after each beat, in which the aligner sends the second bin
+  localparam logic [1:0] BEAT_GAP = 2'd1;
 
   logic                      tready;
   logic                      accept;
@@ -139,10 +136,12 @@ module ebla_ingress
   // shown, ready is high only while every cell could take a beam.
   logic banks_free;
   logic entry_ready;
+  logic [6:0] window;
+  logic beam_waiting;
 
   assign entry_cell = s_axis_tuser[6:1];
   assign banks_free = !drain_busy & !drain_grant & !grant;
-  assign entry_ready = s_axis_tvalid ? s_axis_tuser[0] | (!entry_busy & banks_free) : !any_busy & banks_free;
+  assign entry_ready = (window <= 7'd2) & !beam_waiting & (s_axis_tvalid ? s_axis_tuser[0] | (!entry_busy & banks_free) : !any_busy & banks_free);
 
   // ready pacing
   assign moving = (accept & !holding_next) | (header_held & go);
@@ -152,7 +151,7 @@ module ebla_ingress
   // so that the entry check of the next header sees that decision.
   always_comb begin
     if (moving) begin
-      gap_next = moving_last ? BOUNDARY_GAP + 2'(header_late) : BEAT_GAP;
+      gap_next = BEAT_GAP + 2'(moving_last & header_late);
     end else if (gap != 2'd0) begin
       gap_next = gap - 2'd1;
     end else begin
@@ -172,6 +171,29 @@ module ebla_ingress
     end else begin
       tready <= functional_enable & !sweeping & !holding_next & gap_next == 2'd0 & (packet_open_next | entry_ready);
       gap <= gap_next;
+    end
+  end
+
+  // beam window
+  // Every beam takes 128 lane cycles from the release of its first beat, even
+  // when its packet ends early, so that no more than two beams meet within the
+  // four cycles of the accumulate loop. No packet is accepted before the window
+  // of the last beam allows its first beat to be released. A first beat that
+  // waits in the capture register holds the next packet off as well.
+  logic beam_start;
+
+  assign beam_start = captured_release & captured_beam & captured_index == '0;
+  assign beam_waiting = captured_valid & captured_beam & captured_index == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else if (bist_active) begin
+      window <= '0;
+    end else if (beam_start) begin
+      window <= 7'(BINS - 1);
+    end else if (window != '0) begin
+      window <= window - 7'd1;
     end
   end
 

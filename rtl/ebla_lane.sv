@@ -1,28 +1,24 @@
 module ebla_lane
   import ebla_pkg::*;
-#(
-  parameter int LANES = 2,
-  localparam int SLOTS = GROUPS / LANES,
-  localparam int SLOT_BITS = (SLOTS > 2) ? 2 : 1
-) (
+(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic                               flush,
 
-  // a slot is a bank group's index among the groups of this lane
   input  logic                               bin_valid,
-  input  logic [SLOT_BITS-1:0]               bin_slot,
+  input  logic [1:0]                         bin_group,
   input  logic [ADDRESS_BITS-1:0]            bin_address,
   input  logic [4*SAMPLE_BITS-1:0]           bin_samples,
   input  logic [DIFFERENCE_BITS-1:0]         bin_difference,
 
-  output logic [SLOTS-1:0]                   read_request,
+  output logic [GROUPS-1:0]                  read_request,
   output logic [ADDRESS_BITS-1:0]            read_address,
-  input  logic [SLOTS-1:0][BANK_BITS-1:0]    read_data,
-  output logic [SLOTS-1:0]                   write_request,
-  output logic [SLOTS-1:0][ADDRESS_BITS-1:0] write_address,
-  output logic [SLOTS-1:0][BANK_BITS-1:0]    write_data,
+  output logic [GROUPS-1:0]                  forward_held,
+  input  logic [GROUPS-1:0][BANK_BITS-1:0]   read_data,
+  output logic [GROUPS-1:0]                  write_request,
+  output logic [ADDRESS_BITS-1:0]            write_address,
+  output logic [BANK_BITS-1:0]               write_data,
 
   output logic [3:0]                         saturated
 );
@@ -73,15 +69,48 @@ module ebla_lane
     return {1'b0, total[WORD_BITS-1:0]};
   endfunction
 
+  // input registers
+  // The aligner sits with the ingress at the west end of the channel and the
+  // lane at its middle, so each bin crosses that distance in a cycle of its own
+  // ahead of the multipliers.
+  logic                        input_valid;
+  logic [1:0]                  input_group;
+  logic [ADDRESS_BITS-1:0]     input_address;
+  logic [4*SAMPLE_BITS-1:0]    input_samples;
+  logic [DIFFERENCE_BITS-1:0]  input_difference;
+  logic                        input_clk;
+
+  ebla_clock_gate u_input_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (bin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_group <= '0;
+      input_address <= '0;
+      input_samples <= '0;
+      input_difference <= '0;
+    end else begin
+      input_group <= bin_group;
+      input_address <= bin_address;
+      input_samples <= bin_samples;
+      input_difference <= bin_difference;
+    end
+  end
+
   logic signed [SAMPLE_BITS-1:0] i1;
   logic signed [SAMPLE_BITS-1:0] q1;
   logic signed [SAMPLE_BITS-1:0] i2;
   logic signed [SAMPLE_BITS-1:0] q2;
 
-  assign {q2, i2, q1, i1} = bin_samples;
+  assign {q2, i2, q1, i1} = input_samples;
 
   logic                              product_valid;
-  logic [SLOT_BITS-1:0]              product_slot;
+  logic [1:0]                        product_group;
   logic [ADDRESS_BITS-1:0]           product_address;
   logic signed [DIFFERENCE_BITS-1:0] product_difference;
   logic signed [PRODUCT_BITS-1:0]    product_i1i1;
@@ -94,49 +123,45 @@ module ebla_lane
   logic signed [PRODUCT_BITS-1:0]    product_i1q2;
 
   logic                              sum_valid;
-  logic [SLOT_BITS-1:0]              sum_slot;
+  logic [1:0]                        sum_group;
   logic [ADDRESS_BITS-1:0]           sum_address;
   logic                              sum_down;
   logic                              sum_up;
   logic [4:0]                        sum_amount;
   logic [3:0][SUM_BITS-1:0]          sum;
+  logic                              sum_forward_result;
 
   logic                              scaled_valid;
-  logic [SLOT_BITS-1:0]              scaled_slot;
+  logic [1:0]                        scaled_group;
   logic [ADDRESS_BITS-1:0]           scaled_address;
   logic [3:0][WORD_BITS-1:0]         scaled;
   logic [3:0]                        scaled_saturated;
-  logic                              forward_result1;
-  logic                              forward_result2;
+  logic                              forward_result;
 
-  logic [1:0]                        result_valid;
-  logic [SLOT_BITS-1:0]              result0_slot;
-  logic [ADDRESS_BITS-1:0]           result0_address;
-  logic [BANK_BITS-1:0]              result0_data;
-  logic [SLOT_BITS-1:0]              result1_slot;
-  logic [ADDRESS_BITS-1:0]           result1_address;
-  logic [BANK_BITS-1:0]              result1_data;
-  logic                              result1_deferred;
-  logic [BANK_BITS-1:0]              result2_data;
+  logic                              result_valid;
+  logic [1:0]                        result_group;
+  logic [ADDRESS_BITS-1:0]           result_address;
+  logic [BANK_BITS-1:0]              result_data;
 
   logic [BANK_BITS-1:0]              stored;
   logic [3:0][WORD_BITS-1:0]         total;
   logic [3:0]                        total_saturated;
-  logic                              result0_blocked;
 
   // stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      input_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
       scaled_valid <= 1'b0;
-      result_valid <= '0;
+      result_valid <= 1'b0;
       saturated <= '0;
     end else begin
-      product_valid <= bin_valid & !flush;
+      input_valid <= bin_valid & !flush;
+      product_valid <= input_valid & !flush;
       sum_valid <= product_valid & !flush;
       scaled_valid <= sum_valid & !flush;
-      result_valid <= {result_valid[0], scaled_valid} & {2{!flush}};
+      result_valid <= scaled_valid & !flush;
       saturated <= (scaled_saturated | total_saturated) & {4{scaled_valid & !flush}};
     end
   end
@@ -147,14 +172,14 @@ module ebla_lane
   ebla_clock_gate u_product_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (bin_valid),
+    .enable    (input_valid),
     .scan_en   (scan_en),
     .gated_clk (product_clk)
   );
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_slot <= '0;
+      product_group <= '0;
       product_address <= '0;
       product_difference <= '0;
       product_i1i1 <= '0;
@@ -166,9 +191,9 @@ module ebla_lane
       product_q1i2 <= '0;
       product_i1q2 <= '0;
     end else begin
-      product_slot <= bin_slot;
-      product_address <= bin_address;
-      product_difference <= bin_difference;
+      product_group <= input_group;
+      product_address <= input_address;
+      product_difference <= input_difference;
       product_i1i1 <= i1 * i1;
       product_q1q1 <= q1 * q1;
       product_i2i2 <= i2 * i2;
@@ -182,12 +207,25 @@ module ebla_lane
 
   // bank read, one cycle ahead of the sums
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      read_request[slot] = product_valid && product_slot == SLOT_BITS'(slot);
+    for (int group = 0; group < GROUPS; group++) begin
+      read_request[group] = product_valid && product_group == 2'(group);
     end
   end
 
   assign read_address = product_address;
+
+  // pending updates of the word being read
+  // The word read now can still be in flight from the reads one, two and three
+  // cycles earlier, which sit in the sum, scaled and result registers. The
+  // newest sits in the result register at the add. The two older ones sit in
+  // the group's write-back register by then, and the group selects it.
+  logic match_sum;
+  logic match_scaled;
+  logic match_result;
+
+  assign match_sum = sum_valid && sum_group == product_group && sum_address == product_address;
+  assign match_scaled = scaled_valid && scaled_group == product_group && scaled_address == product_address;
+  assign match_result = result_valid && result_group == product_group && result_address == product_address;
 
   // sums of products, and the shift that scales them decoded ahead
   logic sum_clk;
@@ -202,14 +240,15 @@ module ebla_lane
 
   always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_slot <= '0;
+      sum_group <= '0;
       sum_address <= '0;
       sum_down <= 1'b0;
       sum_up <= 1'b0;
       sum_amount <= '0;
       sum <= '0;
+      sum_forward_result <= 1'b0;
     end else begin
-      sum_slot <= product_slot;
+      sum_group <= product_group;
       sum_address <= product_address;
       sum_down <= product_difference > 0;
       sum_up <= product_difference < 0;
@@ -218,10 +257,20 @@ module ebla_lane
       sum[1] <= SUM_BITS'(product_i2i2) + SUM_BITS'(product_q2q2);
       sum[2] <= SUM_BITS'(product_i1i2) + SUM_BITS'(product_q1q2);
       sum[3] <= SUM_BITS'(product_q1i2) - SUM_BITS'(product_i1q2);
+      sum_forward_result <= match_sum;
     end
   end
 
-  // exponent scaling and forward select
+  // the group registers this select beside its SRAMs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_held <= '0;
+    end else begin
+      forward_held <= read_request & {GROUPS{match_scaled | match_result}};
+    end
+  end
+
+  // exponent scaling
   logic scaled_clk;
 
   ebla_clock_gate u_scaled_gate (
@@ -232,121 +281,65 @@ module ebla_lane
     .gated_clk (scaled_clk)
   );
 
-  // The select is decided one cycle early against the results that will sit in
-  // result1 and result2 during the add. result0 never matches, because a group is
-  // never read in two consecutive cycles, and a result three cycles old has been
-  // written before the read.
   always_ff @(posedge scaled_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scaled_slot <= '0;
+      scaled_group <= '0;
       scaled_address <= '0;
       scaled <= '0;
       scaled_saturated <= '0;
-      forward_result1 <= 1'b0;
-      forward_result2 <= 1'b0;
+      forward_result <= 1'b0;
     end else begin
-      scaled_slot <= sum_slot;
+      scaled_group <= sum_group;
       scaled_address <= sum_address;
       for (int word = 0; word < 4; word++) begin
         {scaled_saturated[word], scaled[word]} <= scale(sum[word], sum_down, sum_up, sum_amount);
       end
-      forward_result1 <= result_valid[0] && result0_slot == sum_slot && result0_address == sum_address;
-      forward_result2 <= result_valid[1] && result1_slot == sum_slot && result1_address == sum_address;
+      forward_result <= sum_forward_result;
     end
   end
 
   // accumulate
   always_comb begin
-    if (forward_result1) begin
-      stored = result1_data;
-    end else if (forward_result2) begin
-      stored = result2_data;
+    if (forward_result) begin
+      stored = result_data;
     end else begin
-      stored = read_data[scaled_slot];
+      stored = read_data[scaled_group];
     end
     for (int word = 0; word < 4; word++) begin
       {total_saturated[word], total[word]} = add_saturate(stored[WORD_BITS*word+:WORD_BITS], scaled[word]);
     end
   end
 
-  // results kept for write-back and forwarding
-  logic result0_clk;
-  logic result1_clk;
-  logic result2_clk;
+  // result, sent to its group in the next cycle
+  logic result_clk;
 
-  ebla_clock_gate u_result0_gate (
+  ebla_clock_gate u_result_gate (
     .clk       (clk),
     .rst_n     (rst_n),
     .enable    (scaled_valid),
     .scan_en   (scan_en),
-    .gated_clk (result0_clk)
+    .gated_clk (result_clk)
   );
 
-  ebla_clock_gate u_result1_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (result_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (result1_clk)
-  );
-
-  ebla_clock_gate u_result2_gate (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .enable    (result_valid[1]),
-    .scan_en   (scan_en),
-    .gated_clk (result2_clk)
-  );
-
-  always_ff @(posedge result0_clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      result0_slot <= '0;
-      result0_address <= '0;
-      result0_data <= '0;
+      result_group <= '0;
+      result_address <= '0;
+      result_data <= '0;
     end else begin
-      result0_slot <= scaled_slot;
-      result0_address <= scaled_address;
-      result0_data <= total;
+      result_group <= scaled_group;
+      result_address <= scaled_address;
+      result_data <= total;
     end
   end
-
-  always_ff @(posedge result1_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result1_slot <= '0;
-      result1_address <= '0;
-      result1_data <= '0;
-      result1_deferred <= 1'b0;
-    end else begin
-      result1_slot <= result0_slot;
-      result1_address <= result0_address;
-      result1_data <= result0_data;
-      result1_deferred <= result0_blocked;
-    end
-  end
-
-  always_ff @(posedge result2_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result2_data <= '0;
-    end else begin
-      result2_data <= result1_data;
-    end
-  end
-
-  // write-back, one cycle later when it meets a read of its group
-  assign result0_blocked = product_valid && product_slot == result0_slot;
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (result_valid[1] && result1_deferred && result1_slot == SLOT_BITS'(slot)) begin
-        write_request[slot] = 1'b1;
-        write_address[slot] = result1_address;
-        write_data[slot] = result1_data;
-      end else begin
-        write_request[slot] = result_valid[0] && result0_slot == SLOT_BITS'(slot) && !result0_blocked;
-        write_address[slot] = result0_address;
-        write_data[slot] = result0_data;
-      end
+    for (int group = 0; group < GROUPS; group++) begin
+      write_request[group] = result_valid && result_group == 2'(group);
     end
   end
+
+  assign write_address = result_address;
+  assign write_data = result_data;
 
 endmodule

@@ -42,10 +42,10 @@ package ebla_pkg;
   localparam logic [EXPONENT_BITS-1:0] DEFAULT_HEADROOM = 4'd2;
 
   // A beat that leaves the ingress at edge m has written back its last bin by edge
-  // m + 7: aligner, products, bank read, sums and read data, add, write-back, one
-  // cycle for a write-back that meets a read, and one for the second bin of a
-  // one-lane build.
-  localparam int LANE_LATENCY = 7;
+  // m + 8: the second bin one cycle behind the first, the lane's input register,
+  // products, bank read, read data, add, write-back, and one cycle in the
+  // write-back register.
+  localparam int LANE_LATENCY = 8;
 
   typedef enum logic [2:0] {
     STACK_IDLE,
