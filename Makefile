@@ -1,7 +1,7 @@
 include flow/config.mk
 
 THREADS ?= 8
-LANES ?= 2
+LANES ?= 1
 BUILD_DIR ?= build/$(DESIGN)
 KIT_DIR ?= $(BUILD_DIR)/kit
 NETLIST ?= $(BUILD_DIR)/1_synth.v
@@ -20,7 +20,8 @@ export DESIGN CORNERS THREADS LANES BUILD_DIR KIT_DIR NETLIST SDC_FILE
 export UTILIZATION ASPECT_RATIO CORE_MARGIN_X CORE_MARGIN_Y COLUMN_ORDER COLUMN_GAP MACRO_HALO
 export PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export RAIL_WIDTH STRIPE_LAYER_HORIZONTAL STRIPE_LAYER_VERTICAL STRIPE_WIDTH
-export STRIPE_PITCH_HORIZONTAL STRIPE_PITCH_VERTICAL PLACE_DENSITY SETUP_MARGIN
+export STRIPE_PITCH_HORIZONTAL STRIPE_PITCH_VERTICAL PLACE_DENSITY REGION_DENSITY LANE_REGION_ASPECT WEST_REGION_ASPECT SETUP_MARGIN
+export MAX_WIRE_LENGTH BIST_INPUT_BUFFER
 export CLOCK_LAYER_HORIZONTAL CLOCK_LAYER_VERTICAL CLOCK_TREE_BUFFER CLOCK_TREE_LEVELS CLOCK_GATE_LEVEL
 export CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CLOCK_SINK_SLEW
 export CLOCK_DELAY_BUFFER CLOCK_DELAY_STEP CLOCK_BALANCE_ROUNDS CTS_SETUP_MARGIN CTS_HOLD_MARGIN
@@ -36,7 +37,13 @@ SHELL = /bin/bash
 .PHONY: kit synth floorplan scan pdn gpl place flow-ci bench early check-floorplan check-floorplan-selftest \
   ci test-model bench-ci early-ci stitch scan-shift scan-shift-faults four-state four-state-faults \
   cts check-clock check-clock-selftest grt drt eco final gds views signoff power-sources check-power-sources \
-  correlation FORCE
+  correlation check-views check-views-timing check-views-faults FORCE
+
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN), .gds .lef .v _physical.v $(VIEW_CORNERS:%=_%.lib) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
 
 kit: $(KIT)
 synth: $(NETLIST)
@@ -52,7 +59,7 @@ drt: $(BUILD_DIR)/8_drt.odb
 eco: $(BUILD_DIR)/8_eco.odb
 final: $(BUILD_DIR)/9_final.odb
 gds: $(BUILD_DIR)/9_final.gds
-views: $(BUILD_DIR)/views/$(DESIGN)_slow.lib
+views: $(VIEWS)
 
 flow-ci: $(BUILD_DIR)/5_1_gpl.odb
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(BUILD_DIR)/5_1_gpl.odb
@@ -81,10 +88,11 @@ $(STAMPS)/scan: flow/3_scan.tcl $(FLOW_COMMON) $(STAMPS)/floorplan FORCE
 $(STAMPS)/pdn: flow/4_pdn.tcl $(FLOW_COMMON) $(STAMPS)/scan FORCE
 	$(call stamp, $(CORNERS) $(RAIL_WIDTH) $(STRIPE_LAYER_HORIZONTAL) $(STRIPE_LAYER_VERTICAL) \
 	  $(STRIPE_WIDTH) $(STRIPE_PITCH_HORIZONTAL) $(STRIPE_PITCH_VERTICAL))
-$(STAMPS)/gpl: flow/5_1_gpl.tcl $(FLOW_COMMON) $(STAMPS)/pdn FORCE
-	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY))
+$(STAMPS)/gpl: flow/5_1_gpl.tcl flow/regions.tcl $(FLOW_COMMON) $(STAMPS)/pdn FORCE
+	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) \
+	  $(REGION_DENSITY) $(LANE_REGION_ASPECT) $(WEST_REGION_ASPECT))
 $(STAMPS)/place: flow/5_2_place.tcl $(FLOW_COMMON) $(STAMPS)/gpl FORCE
-	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN))
+	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN) $(MAX_WIRE_LENGTH) $(BIST_INPUT_BUFFER))
 $(STAMPS)/stitch: flow/5_3_stitch.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/place FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(SETUP_MARGIN) $(SCAN_INPUT_BUFFER))
 $(STAMPS)/cts: flow/6_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/timing_report.tcl \
@@ -96,18 +104,22 @@ $(STAMPS)/cts: flow/6_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/ti
 
 $(STAMPS)/grt: flow/7_grt.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/cts FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) \
-	  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ITERATIONS))
+	  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ITERATIONS) $(MAX_WIRE_LENGTH))
 $(STAMPS)/drt: flow/8_drt.tcl $(FLOW_COMMON) $(STAMPS)/grt FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_RATIO_MARGIN) \
 	  $(ANTENNA_ITERATIONS))
 $(STAMPS)/eco: flow/8_eco_extract.tcl flow/8_eco.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/drt FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) \
-	  $(ANTENNA_ITERATIONS))
+	  $(ANTENNA_ITERATIONS) $(MAX_WIRE_LENGTH))
 $(STAMPS)/final: flow/9_final.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/eco FORCE
 	$(call stamp, $(CORNERS))
 $(STAMPS)/gds: flow/stream_gds.py $(STAMPS)/final FORCE
 	$(call stamp)
-$(STAMPS)/views: flow/views.tcl flow/extract.tcl $(FLOW_COMMON) $(STAMPS)/final FORCE
+$(STAMPS)/views: flow/views.tcl $(FLOW_COMMON) $(STAMPS)/final FORCE
+	$(call stamp)
+$(STAMPS)/views_sdc: flow/views_sdc.tcl $(FLOW_COMMON) $(STAMPS)/final FORCE
+	$(call stamp, $(VIEW_CORNERS))
+$(STAMPS)/views_layout: flow/views_layout.tcl flow/common.tcl $(KIT) $(STAMPS)/final FORCE
 	$(call stamp)
 
 # stages
@@ -158,11 +170,40 @@ $(BUILD_DIR)/9_final.gds: $(STAMPS)/gds | $(BUILD_DIR)/9_final.odb
 	$(TIME) klayout -b -zz -r flow/stream_gds.py -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/9_final.def \
 	  -rd kit=$(KIT_DIR)/kit.tcl -rd out=$@ 2>&1 | tee $(LOGS)/9_gds.log
 
-# timing views, one corner a session
-$(BUILD_DIR)/views/$(DESIGN)_slow.lib: $(STAMPS)/views | $(BUILD_DIR)/9_final.odb
-	for corner in fast typ slow; do \
-	  CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$$corner.log || exit 1; \
-	done
+# hand-off views
+$(VIEWS_DIR)/$(DESIGN).gds: $(STAMPS)/gds | $(BUILD_DIR)/9_final.gds
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/9_final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAMPS)/final | $(BUILD_DIR)/9_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/9_final_$*.spef $@
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_physical.v &: $(STAMPS)/views_layout \
+  | $(BUILD_DIR)/9_final.odb
+	$(OPENROAD) flow/views_layout.tcl 2>&1 | tee $(LOGS)/9_views_layout.log
+
+# Liberty, one corner a session
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views | $(BUILD_DIR)/9_final.odb
+	CORNERS=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+# constraints, one mode a session
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/views_sdc | $(BUILD_DIR)/9_final.odb
+	SIGNOFF_MODE=$* CORNERS="$(VIEW_CORNERS)" $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+# The views are read back as a macro and their port timing is set against
+# sign-off's own. make signoff reads its whole run; alone, check-views-timing
+# gives the check a timing run of its own first.
+VIEWS_SIGNOFF ?= build/signoff-views
+
+check-views-timing:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only timing --out $(VIEWS_SIGNOFF)
+
+check-views: $(VIEWS)
+	python3 flow/check_views.py $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(BUILD_DIR)/check_views
+
+check-views-faults: $(VIEWS)
+	$(TIME) python3 tests/cases/views_faults.py $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(BUILD_DIR)/views_faults
 
 # checks
 check-floorplan:
@@ -221,14 +262,15 @@ correlation: $(BUILD_DIR)/9_final.odb
 	python3 flow/stage_slack.py $(LOGS) build/signoff/$(DESIGN)/report.json $(BUILD_DIR)/reports/stage_slack.rpt
 
 # every own script runs, whatever the others and signoff give, and make fails if any did
-OWN_CHECKS = check-power-sources check-floorplan check-clock scan-shift four-state correlation
+OWN_CHECKS = check-power-sources check-floorplan check-clock scan-shift four-state correlation check-views
 
-signoff: $(BUILD_DIR)/9_final.gds $(BUILD_DIR)/views/$(DESIGN)_slow.lib
+signoff: $(BUILD_DIR)/9_final.gds $(VIEWS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check CHECK_DB=$(BUILD_DIR)/9_final.odb CLOCK_DB=$(BUILD_DIR)/9_final.odb \
-	    CLOCK_SPEF=$(BUILD_DIR)/9_final_slow.spef SCAN_DESIGN=$(BUILD_DIR)/9_final.odb || { echo "FAIL $$check"; status=1; }; \
+	    CLOCK_SPEF=$(BUILD_DIR)/9_final_slow.spef SCAN_DESIGN=$(BUILD_DIR)/9_final.odb \
+	    VIEWS_SIGNOFF=build/signoff/$(DESIGN) || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
 

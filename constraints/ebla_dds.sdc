@@ -41,6 +41,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # scan_mode only selects the reset source and never changes within a mode,
+  # so the flow holds it at its functional value rather than time the whole
+  # reset tree from an input budget
+  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # port drive and load
@@ -76,6 +81,12 @@ set_input_delay {*}$outside -max $input_max $core_inputs
 set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max $output_max $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
+# scan_en is constant in both sign-off modes and left free in the flow only
+# so that hold repair covers the shift paths. Its switching is never timed,
+# so the flow does not repair setup from it.
+if {$mode eq ""} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # clk_out interface
 set stream_outputs [get_ports {m_axis_tvalid m_axis_tdata* m_axis_tuser* m_axis_tlast}]

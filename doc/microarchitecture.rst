@@ -2,7 +2,7 @@ Ebla-DDS micro-architecture
 ===========================
 
 The core domain is one pipeline from the beam input to the accumulator banks:
-ingress, aligner, lanes and bank groups, with the cell table beside the
+ingress, aligner, lane and bank groups, with the cell table beside the
 ingress. The drain, the output FIFO and the output stream sit at the far end
 of the channel. Every register has an asynchronous reset, and every
 combinational path that crosses the channel between the two ends starts and
@@ -12,7 +12,8 @@ Pipeline
 --------
 
 Edges are counted from the edge at which a beat is accepted on
-``s_axis_tdata``.
+``s_axis_tdata``. The second bin of a beat follows the first one cycle later
+through every stage from the aligner on.
 
 .. list-table::
    :header-rows: 1
@@ -24,38 +25,50 @@ Edges are counted from the edge at which a beat is accepted on
      - captured beat, header decision of a first beat (a+1 for a first beat that met ready already high)
      - ``ebla_ingress``
    * - a+1
-     - stack bin, lane, group, word address, samples, exponent difference
+     - stack bin, group, word address, samples, exponent difference of the first bin
      - ``ebla_aligner``
    * - a+2
-     - eight 12 x 12 products; these registers drive the bank read
+     - lane input registers, beside the lane
      - ``ebla_lane``
    * - a+3
-     - SRAM captures the read address; sums P1, P2, Re, Im and the decoded shift
-     - ``ebla_bank_group``, ``ebla_lane``
+     - eight 12 x 12 products; these registers drive the bank read
+     - ``ebla_lane``
    * - a+4
-     - read-data registers; scaled products and forward select
+     - SRAM captures the read address; sums P1, P2, Re, Im, the decoded shift and the forward match at distance 1; the forward select of the group
      - ``ebla_bank_group``, ``ebla_lane``
    * - a+5
-     - group select, forward select, 32-bit add and saturation into result0
-     - ``ebla_lane``
+     - read-data registers and the group's forward select; scaled products
+     - ``ebla_bank_group``, ``ebla_lane``
    * - a+6
-     - SRAM captures the write-back (a+7 when it meets a read)
+     - group select, forward select, 32-bit add and saturation into the result register
+     - ``ebla_lane``
+   * - a+7
+     - SRAM captures the write-back, or the write-back register holds it when a read takes the slot
+     - ``ebla_bank_group``
+   * - a+8
+     - SRAM captures a held write-back
      - ``ebla_bank_group``
 
-A one-lane build takes the second bin of a beat one cycle later. The last
-write-back of a beat is therefore done seven edges after the beat leaves the
-captured register, and ``LANE_LATENCY`` in the package holds that figure.
+The second bin's last write-back is done one edge later, so the last
+write-back of a beat is done eight edges after the beat leaves the captured
+register. ``LANE_LATENCY`` in the package holds that figure.
 
 Ingress
 -------
 
-``s_axis_tready`` comes from a register. It is low for one cycle after every
-packet (two in a one-lane build), and every other cycle inside a packet of a
-one-lane build. During the low cycle after a packet the header on
-``s_axis_tuser`` is registered, so the first beat of the next packet is
-accepted in the following cycle and decided in the same cycle. A burst of
-beam packets is accepted at one packet every 65 cycles with two lanes and
-every 129 cycles with one lane.
+``s_axis_tready`` comes from a register. It is low in the cycle after every
+accepted beat, in which the aligner sends the beat's second bin. During the
+low cycle after a packet the header on ``s_axis_tuser`` is registered, so the
+first beat of the next packet is accepted in the following cycle and decided
+in the same cycle.
+
+A 7-bit window counter is loaded with 127 when the first beat of a beam
+packet leaves the captured register, and counts down to zero. Ready rises for
+a new packet only once the counter is at 2 or below and no first beat of a
+beam waits in the captured register, so the next first beat leaves the
+captured register at least 128 cycles after the last one, however short the
+packet was. A burst of full beam packets is accepted at one packet every 128
+cycles, with no idle cycle of the lane between beams.
 
 Between packets, ready rises for a beam header on the pins only when the cell
 table reports its cell neither closing, closed nor draining, no drain holds or
@@ -84,12 +97,6 @@ captured register with ready low until the decision goes. The entry check
 keeps this from happening, and an assertion checks that the hold never lasts
 beyond one cycle.
 
-The cycle after each packet separates the last read of a beam from the first
-read of the next by at least one cycle. Within a beam a lane alternates between
-its two groups (one lane steps through all four), so no group is ever read in
-two consecutive cycles and the aligner needs no hold of its own. Each bank
-group checks this with an assertion.
-
 Beam beats past the 64th are accepted and dropped. ``short_packets`` and
 ``long_packets`` are counted when the last beat of the packet leaves the
 captured register. Configuration writes take effect one edge after their beat
@@ -109,7 +116,7 @@ of the commit register and of the ``CLOSE`` decode.
 
 A cell becomes closing at the decision of its closing beam or at its
 ``CLOSE`` write, and it enters the closed-stack queue one edge later. Every
-closing cell becomes closed in a cycle in which the lanes are idle, that is no
+closing cell becomes closed in a cycle in which the lane is idle, that is no
 beam packet is in progress and the last write-back of the last beam is done.
 Stacks therefore become closed in closing order, and the queue holds them in
 that order.
@@ -117,53 +124,61 @@ that order.
 Aligner
 -------
 
-The aligner adds the shift to the input bins 2k and 2k+1 and drops stack bins
-outside 0 to 127. With two lanes, lane 0 takes the even stack bin, so an odd
-shift swaps the pair. Lane 0 then serves groups 0 and 2 and lane 1 groups 1
-and 3. With one lane, both bins go to lane 0 in consecutive cycles, in stack
-bin order.
+The aligner adds the shift to the input bins 2k and 2k+1 and sends both to
+the lane in consecutive cycles, in stack bin order. A stack bin outside 0 to
+127 keeps its cycle as an idle one. The aligner sits with the ingress at the
+west end of the channel, because the exponent difference of a first beat
+comes from the cell-table lookup in the same cycle.
 
 Lane
 ----
 
-The products take one stage and their sums a second. The sums stage also
-decodes the exponent difference into a direction and a shift amount, so that
-the scaling stage starts from registers. For d > 0 the sum is shifted right by
-2d - 1, incremented and shifted by one more bit, which rounds halves up. For
-d < 0 it is shifted left by -2d and saturated to 32 bits.
+The lane registers each bin on arrival, so that the run from the west end of
+the channel has a cycle of its own. The products take one stage and their
+sums a second. The sums stage also decodes the exponent difference into a
+direction and a shift amount, so that the scaling stage starts from
+registers. For d > 0 the sum is shifted right by 2d - 1, incremented and
+shifted by one more bit, which rounds halves up. For d < 0 it is shifted left
+by -2d and saturated to 32 bits.
 
-The lane keeps its last three results. result0 is the write-back register.
-A read that meets result0's group in the cycle of its write-back wins, and
-the write-back goes one cycle later from result1. Because a group belongs to
-one lane, the lane makes this decision itself and sends each group a read and
-a write that never coincide.
-
-A read of a word whose newer value is still in flight takes that value. Only
-the results of the reads two and three cycles earlier can be in flight at the
-add, and they sit in result1 and result2 at that time. The select is decided
-one cycle ahead against result0 and result1. A result three cycles older has
-already been written.
+The product registers drive the read request of the bin's group and the word
+address to all four groups. In the same cycle the lane compares the bin's
+group and address with those of the three bins before it, which stand in the
+sum, scaled and result registers. A match with the sum register (distance 1)
+is carried with the bin and selects the result register at the add. A match
+with the scaled or result register (distance 2 or 3) is registered as a
+forward request to the bin's group. The result register drives the
+write-back word, its address and the request of its group, three edges after
+the read.
 
 Each word that saturates in the scaling or in the add sets a flag for one
-cycle. The drain counts up to one per lane per word per cycle.
+cycle, and the drain counts up to one per word per cycle.
 
 Bank groups
 -----------
 
-A group's two SRAMs share the address and enables. A lane read, a lane
-write-back, a drain read and a drain or sweep write select the port, and the
-functional memory enable is gated by the BIST guard. The read-data registers
-are loaded, through a clock gate, in the cycle after a read, including a BIST
-read. Each group checks that it takes one access per cycle, that no lane
-reads it in two consecutive cycles, and that each write-back comes three or
-four cycles after its read.
+A group's two SRAMs share the address and enables. A lane read, a write-back
+from the lane, a held write-back, a drain read and a drain or sweep write
+select the port, and the functional memory enable is gated by the BIST guard.
+A write-back from the lane that meets a lane read of the same group is
+captured in the 139-bit write-back register (128 data bits and the address)
+and written at the next edge. The register captures every write-back of its
+group, not only the held ones, so that it holds the newest word for the
+forward select. The group registers the lane's forward request and then
+returns the write-back register in place of its read-data registers.
+
+The read-data registers are loaded, through a clock gate, in the cycle after
+a read, including a BIST read. The drain and the BIST bus read them directly,
+not through the forward select. Each group checks that it takes one access
+per cycle, that a held write-back never meets another write-back, and that
+each write-back comes three or four cycles after its read.
 
 Drain
 -----
 
 The drain requests the banks while it is idle, the queue is not empty, no
 status packet waits and the output side is not in reset. The ingress grants
-the banks when the lanes have been idle for two cycles and no beam that its
+the banks when the lane has been idle for two cycles and no beam that its
 cell can take waits at the input. Request and grant are registers, because
 the two units sit at opposite ends of the channel, and the ingress takes no
 beam in the cycle after a grant.
@@ -218,7 +233,7 @@ BIST
 memory enables are low while ``bist_en`` or its register is high and for one
 cycle after the register falls, and ready is loaded low from the same
 condition. The rest of the core reacts one cycle after ``bist_en`` is first
-sampled high: the captured beat, the aligner and the lanes are flushed, the
+sampled high: the captured beat, the aligner and the lane are flushed, the
 packet in progress is marked to be discarded after BIST, the closed-stack
 queue is emptied and every cell becomes idle. A drain in progress is ended in the FIFO by an aborted beat as
 soon as the FIFO has a free word. The registers, the counters and a waiting

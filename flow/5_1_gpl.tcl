@@ -14,25 +14,10 @@ foreach tie [list $::kit_tie_lo $::kit_tie_hi] {
 
 buffer_ports -inputs -outputs
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+source flow/regions.tcl
 
-# channel between the SRAM rows and their halos
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set channel_south [$core yMin]
-set channel_north [$core yMax]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "BLOCK" } {
-    continue
-  }
-  set box [$inst getBBox]
-  set halo [$inst getHalo]
-  if { [$box yMin] == [$core yMin] } {
-    set channel_south [expr { max($channel_south, [$box yMax] + [$halo yMax]) }]
-  } else {
-    set channel_north [expr { min($channel_north, [$box yMin] - [$halo yMin]) }]
-  }
-}
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+place_units
 
 # Global placement leaves a few registers over the SRAM rows, pulled by the
 # south pins. They move to the channel's edge, so that the column gaps keep
@@ -65,6 +50,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 40 "$moved cells moved from beside the SRAM rows into the channel"
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 
 write_db $build/5_1_gpl.odb

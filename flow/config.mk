@@ -8,7 +8,7 @@ ASPECT_RATIO = 1.5
 # core above the outer rows. Two rows in y, sixteen sites in x.
 CORE_MARGIN_X = 7.68
 CORE_MARGIN_Y = 7.56
-COLUMN_ORDER = 0 2 1 3
+COLUMN_ORDER = 0 1 2 3
 COLUMN_GAP = 100
 MACRO_HALO = 10
 PIN_LAYER_HORIZONTAL = Metal3
@@ -33,6 +33,18 @@ CHIP_STRAP_OFFSET_VSS = 75
 
 # placement
 PLACE_DENSITY = 0.60
+# no wire longer than this on one driver after any repair, so that a weak
+# driver never takes a long net (hold delay cells on 0.9 mm of SRAM BIST input
+# in run R2). The resizer puts the best repeater spacing at about 2 mm, so the
+# limit is kept well above the 0.5 mm that would slow the loop's long runs.
+MAX_WIRE_LENGTH = 800
+# buffer of each SRAM BIST input, placed at its pin
+BIST_INPUT_BUFFER = sg13g2_buf_2
+# unit boxes of ingress, lane and drain at this density, the lane's box twice
+# as wide as tall and the ingress's square
+REGION_DENSITY = 0.45
+LANE_REGION_ASPECT = 2
+WEST_REGION_ASPECT = 1
 # Setup is repaired to 0.3 ns above zero, which leaves room for the clock
 # tree and routing until each stage's margin is set from this block's runs.
 SETUP_MARGIN = 0.3

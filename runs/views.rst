@@ -1,0 +1,301 @@
+Hand-off views on R2's routed database
+======================================
+
+The views were built by ``make views`` and read back by ``make check-views``
+on a copy of the final database of R2, the earlier two-lane run, with its GDS
+and the SPEF files that its final stage wrote. R2 is not the signed-off run,
+so every figure below is to be taken again on the signed-off database. The
+working folder was built with ``THREADS=4``, and its earlier stages were held
+as they were, so that make wrote the views alone. The views took 4 minutes
+8 seconds, of which each Liberty session took 29 to 37 s and each mode's
+constraints 65 to 72 s. The files equal those of the same scripts run by
+hand, and a second make rebuilt nothing.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/ebla_dds/views``
+     - Content
+     - Written by
+   * - ``ebla_dds.gds``
+     - the GDS that sign-off reads, copied from ``9_final.gds``
+     - make
+   * - ``ebla_dds.lef``
+     - abstract, pins and whole-layer obstructions
+     - ``flow/views_layout.tcl``
+   * - ``ebla_dds.v``, ``ebla_dds_physical.v``
+     - final netlist without and with the physical-only cells
+     - ``flow/views_layout.tcl``
+   * - ``ebla_dds_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models in the functional mode, one corner a session
+     - ``flow/views.tcl``
+   * - ``ebla_dds_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the final stage's extraction at each corner, copied
+     - make
+   * - ``ebla_dds_func.sdc``, ``ebla_dds_shift.sdc``
+     - the constraints as read in each mode, written back as plain SDC
+     - ``flow/views_sdc.tcl``
+
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1 over
+the whole outline and holds no shape on TopMetal2. Its 511 signal pins lie on
+Metal2 (240) and Metal3 (271), and VDD and VSS lie on TopMetal1 only, with
+288 shapes each. The obstructions cover the edge pins as well. A top with
+the block as a macro and three nets to its edge pins (``s_axis_tvalid`` and
+``s_axis_tready`` on Metal3, ``bist_addr[0]`` on Metal2) was routed by the
+detailed router with every pin reached and no violation.
+
+The netlists were counted by instance. ``ebla_dds.v`` holds 58,565 instances,
+the eight SRAMs among them, and no physical-only cell.
+``ebla_dds_physical.v`` holds 350,779, with its supply ports and
+connections. The difference is the physical-only cells of this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - ``ebla_dds.v``
+     - ``ebla_dds_physical.v``
+   * - ``sg13g2_fill_8``
+     - 0
+     - 243,042
+   * - ``sg13g2_fill_1``
+     - 0
+     - 17,839
+   * - ``sg13g2_fill_2``
+     - 0
+     - 16,601
+   * - ``sg13g2_fill_4``
+     - 0
+     - 14,208
+   * - ``sg13g2_antennanp``
+     - 0
+     - 524
+
+The database holds no decap or tap cell. The netlist script leaves out every
+cell that the kit's LEF classes as spacer, antenna cell, well tap or end cap.
+
+Each mode's SDC was written from a session that loaded all three corners, so
+the reference registers of the port budgets are those nearest the mean at
+every corner. In the flow's timing they lie within 4 ps of the mean arrival
+at each corner. Sign-off reads the constraints once for each corner, and so
+picks another register at each.
+
+Liberty
+-------
+
+The first Liberty views of this work read the parasitics before the
+constraints. Their input pins then carried the SDC's external load of
+0.05 pF (0.0562 pF against 0.0062 pF for ``s_axis_tvalid``), and the
+clock-to-output tables were 0.22 ns too slow, because the model writer sets
+the port loads aside but a load that came after the SPEF stays in the
+port's net. The views now read the parasitics after the constraints.
+
+The model writer lists VDD and VSS as plain inputs, so they are rewritten as
+supply pins at the corner's voltage. The models carry no derates, since the
+writer sets them aside, and no port drivers.
+
+Load-back
+---------
+
+``flow/check_views.py`` reads the LEF and the three Liberty files in
+OpenROAD, with the block as the one instance of a wrapper. All 511 port bits
+of the netlist are in the LEF and in each Liberty with the same direction.
+The wrapper then takes the functional budgets at the block's clock pins,
+with propagated clocks, so that its slack at a port is the Liberty's alone
+(at the pin below). Sign-off counts the same budgets from the mean clock
+arrival at the registers, so its figure is compared with the pin's slack
+moved by that arrival (Liberty below). Sign-off's figures come from
+``signoff run --only timing``, which passed slack (39 items) and left
+electrical open on the pending items of R2. For each port group, the
+sign-off figure is the worst of the endpoints whose worst path starts or
+ends at one of its ports. Slack is in ns, setup at slow and hold at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Check
+     - At pin
+     - Mean arrival
+     - Liberty
+     - Sign-off
+     - Difference
+   * - ``s_axis_tdata``
+     - setup
+     - 7.245
+     - 2.347
+     - 4.898
+     - 4.642
+     - +0.256
+   * - ``s_axis_tdata``
+     - hold
+     - -0.786
+     - 1.080
+     - 0.295
+     - 0.149
+     - +0.146
+   * - ``s_axis_tuser``
+     - setup
+     - 4.386
+     - 2.347
+     - 2.039
+     - 1.633
+     - +0.406
+   * - ``s_axis_tuser``
+     - hold
+     - -0.643
+     - 1.080
+     - 0.437
+     - 0.282
+     - +0.155
+   * - ``s_axis_tvalid``
+     - setup
+     - 4.309
+     - 2.347
+     - 1.962
+     - 1.549
+     - +0.412
+   * - ``s_axis_tvalid``
+     - hold
+     - -0.604
+     - 1.080
+     - 0.476
+     - 0.317
+     - +0.160
+   * - ``s_axis_tlast``
+     - setup
+     - 6.422
+     - 2.347
+     - 4.075
+     - 5.219
+     - -1.144
+   * - ``s_axis_tlast``
+     - hold
+     - -0.713
+     - 1.080
+     - 0.368
+     - 0.223
+     - +0.145
+   * - BIST inputs
+     - setup
+     - 3.329
+     - 2.347
+     - 0.982
+     - 0.364
+     - +0.618
+   * - BIST inputs
+     - hold
+     - -0.778
+     - 1.080
+     - 0.302
+     - 0.171
+     - +0.131
+   * - ``m_axis_tready``
+     - setup
+     - 7.007
+     - 1.268
+     - 5.738
+     - 5.435
+     - +0.303
+   * - ``s_axis_tready``
+     - setup
+     - -0.650
+     - 2.347
+     - 1.696
+     - 1.489
+     - +0.207
+   * - ``bist_dout``
+     - setup
+     - -1.622
+     - 2.347
+     - 0.725
+     - 0.452
+     - +0.274
+   * - ``m_axis_tdata``
+     - setup
+     - 7.584
+     - 1.268
+     - 8.853
+     - 8.605
+     - +0.247
+   * - ``m_axis_tuser``
+     - setup
+     - 7.191
+     - 1.268
+     - 8.460
+     - 8.195
+     - +0.265
+   * - ``m_axis_tvalid``
+     - setup
+     - 7.561
+     - 1.268
+     - 8.829
+     - 8.583
+     - +0.246
+   * - ``m_axis_tlast``
+     - setup
+     - 7.918
+     - 1.268
+     - 9.187
+     - 8.956
+     - +0.231
+
+The Liberty reads 0.13 to 0.62 ns more slack than sign-off. To find the
+cause, the flat design was timed at the slow corner in two sessions of the
+flow's own, for the beam inputs, the BIST inputs, ``s_axis_tready``,
+``bist_dout`` and ``m_axis_tdata``. With the functional constraints as
+written, it gave sign-off's setup slack to the picosecond for each of them
+but ``s_axis_tlast``. Without the port drivers and the derates, it gave the
+Liberty's figures moved by 0.162 to 0.163 ns, and ``bist_dout`` by 0.180 ns.
+That shift is the mean arrival of
+``clk_core`` without the clock port's driver and the derates (2.185 ns
+against 2.347 ns, and 1.110 against 1.268 ns for ``clk_out``). The models
+therefore hold the block's timing within 18 ps, and the difference to
+sign-off is the drivers and the 5% derates, which a chip-level run applies
+to its own drivers and clock.
+
+``s_axis_tlast`` is the exception because its worst endpoint has a worst
+path from another start, so sign-off lists it under that start. Its own
+worst setup slack in the flat session with the full constraints was
+3.709 ns, 0.366 ns under the Liberty's figure, as for the other groups.
+
+Faults
+------
+
+``tests/cases/views_faults.py`` (``make check-views-faults``) runs the check
+on a scratch copy of the views with one fault each. The check passed on the
+unchanged copy and failed on all six faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check's message
+   * - pin ``s_axis_tvalid`` removed from the LEF
+     - ``s_axis_tvalid is missing from the LEF``
+   * - ``s_axis_tready`` an input in the slow Liberty
+     - ``s_axis_tready is input in ebla_dds_slow.lib, output in the netlist``
+   * - a TopMetal2 obstruction in the LEF
+     - ``the abstract blocks TopMetal2``
+   * - ``ebla_dds_shift.sdc`` missing
+     - ``missing .../ebla_dds_shift.sdc``
+   * - a filler instance in ``ebla_dds.v``
+     - ``ebla_dds.v holds 1 physical-only sg13g2_fill_1``
+   * - sign-off's setup slack at slow unreadable in ``report.json``
+     - ``report.json has no figure slack setup/func/slow_1p08V_125C``
+
+Not compared
+------------
+
+The models hold no minimum clock-to-output, so output hold was not compared.
+Typical-corner timing, the shift mode, the scan ports, the resets and the
+hold of ``m_axis_tready`` were not compared either. Sign-off lists no hold
+endpoint whose worst path starts at ``m_axis_tready``. The mode SDC files
+were parsed for their clocks, case analysis and port delays but not timed
+against sign-off, and the GDS and SPEF files were only compared with the
+final stage's files. The flow's fast corner gives a mean ``clk_core`` arrival
+of 1.046 ns, where sign-off gives 1.080 ns, so the hold rows mix the two.
+No chip-level run has read the views beyond the three-net routing test.
