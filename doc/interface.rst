@@ -403,7 +403,9 @@ packet is therefore accepted exactly 128 cycles after that of the one before,
 with ``s_axis_tready`` low in every second cycle and high in the others. This
 meets the mean of at most 128 cycles per beam pair. After a short beam
 packet, the first beat of the next packet, of either kind, is accepted no
-earlier than 128 cycles after the short packet's first beat.
+earlier than 128 cycles after the short packet's first beat. A configuration
+packet takes no window, so the packet after it is accepted as soon as the
+gap after its last beat and the window of the last beam packet allow.
 
 The output carries at most one beat per cycle of ``clk_out``, and a stack
 packet can have idle cycles between its beats.

@@ -324,13 +324,45 @@ Floorplan
 
 The SRAMs stand in two rows of four against the north and south core edges.
 The north row is unflipped and the south row mirrored, so every SRAM's pins
-face a central channel of about 1.15 mm. Each column is one group, with its
+face a central channel of about 1.1 mm. Each column is one group, with its
 power SRAM to the north and its cross SRAM to the south, in the order group
-0, 2, 1, 3 from west to east. Lane 0 sits in the west half of the channel,
-between groups 0 and 2, and lane 1 in the east half, between groups 1 and 3.
-Ingress, cell table and aligner are at the west end of the channel, the
-drain and FIFO at the east end. The read-data registers sit within 100 um of
-their SRAM's pins.
+0, 1, 2, 3 from west to east. The lane sits at the middle of the channel,
+between groups 1 and 2. With a one-to-four crossbar every group exchanges
+the same traffic with the lane, so the lane is placed at the centre of the
+four columns, and the order of the columns only sets which group takes the
+longest run. Two outer columns at equal distance are the shortest worst case
+for any order, and the natural order keeps the bus bits in sequence along
+the channel.
+
+The placement script places the units by query. Every register, clock gate
+and SRAM keeps its unit's instance prefix after flat synthesis, and a gate
+joins a unit when all its loads, or else all its named neighbours, belong to
+that unit. After global placement each unit is scaled into a box of its own
+at 45% density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Box
+     - Reason
+   * - ingress, cell table, aligner
+     - square, against the west core edge, centred on the channel
+     - beam inputs from the west edge; the cell-table lookup of a first beat feeds the aligner in the same cycle
+   * - lane
+     - twice as wide as tall, at the centre of the channel
+     - equal runs to the outer columns
+   * - drain, output FIFO, output stream
+     - the full channel height against the east core edge
+     - output stream and ``clk_out`` on the east edge
+
+The bank groups need no box. Their read-data registers are placed at the
+A_DOUT pin that each one loads from, and their write-back register bits at
+the A_DIN pin that each one feeds, before global placement, and held there
+while it runs. Each BIST input pin of each SRAM gets its own buffer at the
+pin, so the BIST bus reaches every column on strong drivers. The aligner
+sits with the ingress, so each bin crosses the channel to the lane in a
+cycle of its own, through the lane's input registers.
 
 The column gaps of about 100 um carry the south-edge signals and the clock.
 Soft placement blockages keep them free of logic other than buffers.
@@ -354,9 +386,10 @@ Size and outline
 
 Starting utilization is the area of the standard cells in the netlist that
 the floorplan reads, plus the SRAM area, over the core area. The SRAMs are
-784.48 um by 626.70 um, 3.933 mm2 for eight. The plan's estimate of
-0.66 mm2 of cells gives a core of about 8.8 mm2 at 52%, or 3.64 mm by
-2.43 mm at 1.5:1. The outline is derived again from each synthesis by the
+784.48 um by 626.70 um, 3.933 mm2 for eight. With one lane the netlist
+holds about 0.49 mm2 of cells, which gives a core of about 8.5 mm2 at 52%,
+or 3.58 mm by 2.38 mm at 1.5:1, and column gaps of 100 um with about 70 um
+at each side. The outline is derived again from each synthesis by the
 floorplan script, and fixed at RTL freeze. The figures of each run are in
 the run records.
 
@@ -410,9 +443,11 @@ Timing budgets
    * - SRAM clock to read-data register
      - 9.05 ns clock to output from the SRAM's Liberty, plus 0.45 ns derate and 0.35 ns uncertainty, leaves about 1.9 ns for setup, wire and skew
    * - loop middle stage across the channel
-     - 5 to 7 ns for up to 1.5 mm of wire, two muxes, the adder and saturation
+     - 5 to 7 ns for up to 2.2 mm of wire (A_DOUT bit 0 of the west column or bit 63 of the east column, 1.7 mm along the channel and 0.5 mm across it), the forward select, two muxes, the adder and saturation
    * - write-back to SRAM inputs
-     - 2 to 3 ns
+     - 2 to 3 ns for up to 2.2 mm of wire, against an SRAM setup of about -0.9 ns
+   * - bin from the aligner to the lane
+     - one cycle for up to 1.8 mm of wire into the lane's input registers
    * - beam inputs
      - 4.7 ns outside, so the first register is within 200 um of the west edge
    * - ``s_axis_tready``
@@ -429,8 +464,14 @@ macros, so the ``bist_dout`` registers need not stand at the south edge.
 
 Hold is checked at the slow and the fast corner. The SRAM inputs need up to
 1.0 ns of hold at the slow corner and 0.35 ns at the fast one, so delay
-cells are budgeted on the SRAM inputs, shared ahead of the fan-out of the
-BIST bus.
+cells are budgeted on the SRAM inputs. Each SRAM BIST pin has a buffer of
+its own at the pin, and every repair in the flow ends under a wire-length
+limit of 800 um, so that no delay cell is left driving a long wire.
+
+The first placement of the one-lane design (run P3) read both loop stages at
+the slow corner with ideal clocks: the middle stage at +1.07 ns on its
+longest run (``u_group0.cross_read[0]`` to the lane's result register) and
+the write-back at +3.08 ns.
 
 Power
 -----

@@ -5,6 +5,11 @@ module ebla_dds_tb;
   localparam int BEATS = 64;
   localparam int SWEEP_CYCLES = 2048;
   localparam int SWEEP_SLACK = 32;
+
+  // a drain has cleared its last word only once the output has taken all beats
+  // of the stack but those that the FIFO, the output register and the reads in
+  // flight can hold
+  localparam int DRAIN_SLACK = 16;
   localparam int ERROR_LIMIT = 10;
   localparam int VECTOR_LINES = 8192;
   localparam real OUT_PERIOD = 20.0;
@@ -156,6 +161,7 @@ module ebla_dds_tb;
     bit status_clear;
     bit abort_allowed;
     bit abort_required;
+    bit lost;
     string label;
 
     function new();
@@ -169,6 +175,7 @@ module ebla_dds_tb;
       status_clear = 0;
       abort_allowed = 0;
       abort_required = 0;
+      lost = 0;
       label = "";
     endfunction
   endclass
@@ -210,8 +217,13 @@ module ebla_dds_tb;
   longint measure_start_count;
   longint measure_first_cycle;
   bit burst_active;
-  longint burst_previous_start;
-  logic [19:0] burst_previous_header;
+  bit burst_previous_full;
+  bit burst_pattern;
+  bit frame_open;
+  bit frame_beam;
+  int frame_beats;
+  longint window_start;
+  logic [19:0] window_header;
   int edges_since_core_release;
   int bist_high_edges;
   int edges_since_bist_exit;
@@ -236,6 +248,7 @@ module ebla_dds_tb;
   bit model_enabled;
   logic [127:0] status_ignored;
   int model_accumulator [CELLS][BINS][4];
+  expected_packet closed_stack [CELLS];
   int model_looks [CELLS];
   int model_reference [CELLS];
   int model_counter [8];
@@ -445,13 +458,40 @@ module ebla_dds_tb;
         bist_high_edges = 0;
       end
     end
-    if (input_accepted && burst_active && !model_in_packet) begin
-      if (burst_previous_start >= 0 && core_cycle - burst_previous_start != BEATS && core_cycle - burst_previous_start != BEATS + 1) begin
-        report_error($sformatf("beam packet with header %h accepted %0d cycles after the one with header %h, in a burst",
-                               s_axis_tuser, core_cycle - burst_previous_start, burst_previous_header));
+    if (!rst_core_n) frame_open = 1'b0;
+
+    // in a burst of full beam packets ready is high in every second cycle
+    if (burst_active && burst_pattern && s_axis_tvalid && (frame_open || !s_axis_tuser[0])) begin
+      if (s_axis_tready != ((core_cycle - window_start) % 2 == 0)) begin
+        report_error($sformatf("s_axis_tready %0d in cycle %0d after the first beat of the beam packet with header %h, in a burst where it is high in every second cycle",
+                               s_axis_tready, core_cycle - window_start, window_header));
       end
-      burst_previous_start = core_cycle;
-      burst_previous_header = s_axis_tuser;
+    end
+
+    // beam windows, seen from the packet framing alone
+    if (input_accepted && !frame_open) begin
+      if (window_start >= 0 && core_cycle - window_start < BINS) begin
+        report_error($sformatf("packet with header %h accepted %0d cycles after the first beat of the beam packet with header %h, inside its window of %0d cycles",
+                               s_axis_tuser, core_cycle - window_start, window_header, BINS));
+      end else if (burst_active && burst_previous_full && !s_axis_tuser[0] && core_cycle - window_start != BINS) begin
+        report_error($sformatf("beam packet with header %h accepted %0d cycles after the full beam packet with header %h, in a burst where it follows after %0d",
+                               s_axis_tuser, core_cycle - window_start, window_header, BINS));
+      end
+      frame_beam = !s_axis_tuser[0];
+      frame_beats = 0;
+      burst_pattern = burst_active && frame_beam;
+      if (frame_beam) begin
+        window_start = core_cycle;
+        window_header = s_axis_tuser;
+      end
+    end
+    if (input_accepted) begin
+      frame_beats++;
+      frame_open = !s_axis_tlast;
+      if (s_axis_tlast) begin
+        burst_previous_full = frame_beam && frame_beats == BEATS;
+        burst_pattern = burst_pattern && burst_previous_full;
+      end
     end
     if (input_accepted) begin
       if (verbose && (!model_in_packet || !model_enabled)) begin
@@ -569,6 +609,7 @@ module ebla_dds_tb;
 
   function automatic void model_reset();
     for (int cell_number = 0; cell_number < CELLS; cell_number++) clear_cell(cell_number);
+    for (int cell_number = 0; cell_number < CELLS; cell_number++) closed_stack[cell_number] = null;
     for (int index = 0; index < 8; index++) model_counter[index] = 0;
     model_look_limit = 256;
     model_headroom = 2;
@@ -591,6 +632,7 @@ module ebla_dds_tb;
     packet.cell_number = cell_number;
     packet.label = $sformatf("stack of cell %0d with %0d looks", cell_number, model_looks[cell_number]);
     expected_queue.push_back(packet);
+    closed_stack[cell_number] = packet;
   endfunction
 
   function automatic void model_status_request(input bit clear);
@@ -637,7 +679,15 @@ module ebla_dds_tb;
   function automatic void model_beam_start(input logic [19:0] user);
     int exponent;
     int reference;
+    expected_packet closed;
     model_cell = int'(user[6:1]);
+
+    // a cell whose stack is closing, closed or draining takes no beam until its drain has ended
+    closed = closed_stack[model_cell];
+    if (closed != null && !closed.lost && (!closed.presented || closed.received < BINS - DRAIN_SLACK)) begin
+      report_error($sformatf("beam packet with header %h accepted while the closed stack of its cell had sent %0d of %0d beats",
+                             user, closed.received, BINS));
+    end
     model_shift = int'($signed(user[14:7]));
     exponent = int'(user[18:15]);
     if (model_looks[model_cell] == 0) begin
@@ -754,6 +804,14 @@ module ebla_dds_tb;
 
   function automatic void model_bist_leave();
     for (int cell_number = 0; cell_number < CELLS; cell_number++) clear_cell(cell_number);
+    for (int cell_number = 0; cell_number < CELLS; cell_number++) closed_stack[cell_number] = null;
+  endfunction
+
+  // an output reset loses the stack at the head of the output
+  function automatic void lose_head_stack();
+    expected_queue[0].lost = 1'b1;
+    void'(expected_queue.pop_front());
+    model_count(LOST_STACKS);
   endfunction
 
   function automatic logic [63:0] model_word(input int memory, input int address);
@@ -1017,9 +1075,10 @@ module ebla_dds_tb;
     end
   endtask
 
-  // consecutive beam packets of a burst start 64 or 65 cycles apart
+  // in a burst, a beam packet that follows a full one starts 128 cycles after it
   task automatic start_burst();
-    burst_previous_start = -1;
+    burst_previous_full = 1'b0;
+    burst_pattern = 1'b0;
     burst_active = 1'b1;
   endtask
 
@@ -1202,6 +1261,7 @@ module ebla_dds_tb;
     total_beams = 0;
     for (int burst = 0; burst < 4; burst++) begin
       measure_start_count = accepted_count;
+      start_burst();
       for (int slot = 0; slot < 12; slot++) begin
         int index;
         index = (slot * 5 + burst * 3) % 12;
@@ -1209,6 +1269,7 @@ module ebla_dds_tb;
                   STYLE_RANDOM, random_between(300, 1500));
       end
       wait_input_idle();
+      burst_active = 1'b0;
       total_cycles += last_accept_cycle - measure_first_cycle + 1;
       total_beams += 12;
       $display("burst %0d: %0d cycles for 12 beams", burst, last_accept_cycle - measure_first_cycle + 1);
@@ -1357,7 +1418,107 @@ module ebla_dds_tb;
       burst_active = 1'b0;
       $display("shift series %0d: %0d cycles for 17 beams", series, last_accept_cycle - measure_first_cycle + 1);
     end
+    run_forward();
+    run_short_between();
     finish_test();
+  endtask
+
+  // beams of one cell whose second shift exceeds the first by 128 - d read the
+  // last d bins of the first beam d cycles after it, while their write-backs are
+  // still pending
+  task automatic run_forward();
+    int first_shifts [6];
+    int cells [2];
+    first_shifts = '{0, -1, -2, -3, -62, -125};
+
+    // together these two cells give every address bit both values
+    cells = '{42, 21};
+    barrier();
+    measure_start_count = accepted_count;
+    start_burst();
+    for (int distance = 1; distance <= 3; distance++) begin
+      logic [3:0] groups;
+      groups = '0;
+      foreach (cells[cell_index]) begin
+        foreach (first_shifts[index]) begin
+          send_beam(cells[cell_index], first_shifts[index], random_between(6, 8), 1'b0);
+          send_beam(cells[cell_index], first_shifts[index] + BINS - distance, random_between(6, 8), 1'b0);
+          for (int bin = BINS - distance; bin < BINS; bin++) groups[(bin + first_shifts[index]) % 4] = 1'b1;
+        end
+      end
+      if (groups != 4'b1111) report_error($sformatf("bench: pending words at forward distance %0d reach groups %b only", distance, groups));
+    end
+
+    // the same meetings on another cell, or on a lower or a higher word of the
+    // group, take no pending value
+    for (int distance = 1; distance <= 3; distance++) begin
+      foreach (cells[cell_index]) begin
+        for (int bit_index = 0; bit_index < 6; bit_index++) begin
+          send_beam(cells[cell_index], 0, random_between(6, 8), 1'b0);
+          send_beam(cells[cell_index] ^ (1 << bit_index), BINS - distance, random_between(6, 8), 1'b0);
+        end
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+          send_beam(cells[cell_index], 0, random_between(6, 8), 1'b0);
+          send_beam(cells[cell_index], BINS - distance - 4 * (1 << bit_index), random_between(6, 8), 1'b0);
+          send_beam(cells[cell_index], -4 * (1 << bit_index), random_between(6, 8), 1'b0);
+          send_beam(cells[cell_index], BINS - distance, random_between(6, 8), 1'b0);
+        end
+      end
+    end
+    foreach (cells[cell_index]) begin
+      send_beam(cells[cell_index], random_between(-3, 3), 7, 1'b1);
+      for (int bit_index = 0; bit_index < 6; bit_index++) send_beam(cells[cell_index] ^ (1 << bit_index), random_between(-3, 3), 7, 1'b1);
+    end
+    wait_input_idle();
+    burst_active = 1'b0;
+    $display("forward series: %0d cycles for %0d input beats", last_accept_cycle - measure_first_cycle + 1, accepted_count - measure_start_count);
+
+    // a new stack whose first read is the word of the last read before the drain,
+    // while the lane and the write-back register still hold that word's old sum
+    for (int group = 0; group < 4; group++) begin
+      send_beam(50, -group, 7, 1'b1);
+      barrier();
+      send_beam(50, BINS - 1 - group, 7, 1'b1);
+      barrier();
+    end
+  endtask
+
+  // a short beam packet keeps its window of 128 cycles, without which the third
+  // beam would read the first one's words while they are still pending
+  task automatic run_short_between();
+    int lengths [4];
+    int first_shift;
+    lengths = '{1, 2, 31, 63};
+    barrier();
+    start_burst();
+    first_shift = 0;
+    for (int first_step = 0; first_step < 4; first_step++) begin
+      for (int second_step = 0; second_step < 4; second_step++) begin
+        int short_shift;
+        int third_shift;
+        short_shift = first_shift + first_step + 4 * random_between(-1, 1);
+        third_shift = short_shift + second_step + 4 * random_between(-1, 1);
+        send_beam(26, first_shift, random_between(6, 8), 1'b0);
+        send_beam((first_step + second_step) % 2 == 0 ? 26 : 27, short_shift, random_between(6, 8), 1'b0, STYLE_RANDOM, 2048,
+                  lengths[(first_step + second_step) % 4]);
+        if (second_step == 3) send_write(ADDRESS_HEADROOM, 32'd2);
+        send_beam(26, third_shift, random_between(6, 8), 1'b0);
+        first_shift = random_between(-6, 6);
+      end
+    end
+
+    // one-beat packet and a configuration packet straight after a full beam
+    send_beam(28, 0, 7, 1'b0);
+    send_beam(28, 1, 7, 1'b0, STYLE_RANDOM, 2048, 1);
+    send_beam(28, 2, 7, 1'b0);
+    send_write(ADDRESS_LOOK_LIMIT, 32'd256);
+    send_beam(28, 127, 7, 1'b0);
+    send_beam(26, 0, 7, 1'b1);
+    send_beam(27, 0, 7, 1'b1);
+    send_beam(28, 0, 7, 1'b1);
+    wait_input_idle();
+    burst_active = 1'b0;
+    send_status(1'b0);
   endtask
 
   // back-to-back beams of one cell across each kind of close
@@ -1442,6 +1603,15 @@ module ebla_dds_tb;
     end
     barrier();
     ready_mode = READY_RANDOM;
+
+    // a beam for a cell that is closing or closed, shown after an idle gap, so that
+    // ready is decided with no header on the pins
+    for (int gap = 1; gap <= 20; gap++) begin
+      send_beam(44, random_between(-3, 3), 7, 1'b1);
+      send_gap(gap);
+      send_beam(44, random_between(-3, 3), 7, 1'b1, STYLE_RANDOM, 2048, 1);
+    end
+    barrier();
 
     // every cell open at once, twice with complementary references
     send_write(ADDRESS_HEADROOM, 32'd0);
@@ -1571,6 +1741,19 @@ module ebla_dds_tb;
     send_beam(14, 0, 7, 1'b0, STYLE_RANDOM, 2048, 64);
     send_write(ADDRESS_LOOK_LIMIT, 32'd256);
 
+    // addresses one bit away from a register write nothing, though each value would show
+    send_beam(18, 0, 7, 1'b0);
+    for (int bit_index = 2; bit_index < 8; bit_index++) begin
+      add_write(ADDRESS_LOOK_LIMIT ^ (8'd1 << bit_index), 32'd1);
+      add_write(ADDRESS_HEADROOM ^ (8'd1 << bit_index), 32'd9);
+      add_write(ADDRESS_CLOSE ^ (8'd1 << bit_index), 32'd18);
+      add_write(ADDRESS_STATUS ^ (8'd1 << bit_index), 32'd1);
+    end
+    send_config();
+    send_beam(18, 0, 7, 1'b0);
+    send_beam(19, 0, 7, 1'b1);
+    send_close(18);
+
     // long configuration packet
     for (int index = 0; index < 20; index++) add_write(index % 2 == 0 ? ADDRESS_HEADROOM : 8'h07, 32'(index % 5));
     send_config();
@@ -1591,6 +1774,15 @@ module ebla_dds_tb;
     wait_input_idle();
     wait_out(20);
     ready_mode = READY_RANDOM;
+    send_status(1'b0);
+
+    // every cell to 15 looks, so that each of the four low look-count bits is set in every entry
+    send_write(ADDRESS_LOOK_LIMIT, 32'd0);
+    for (int look = 0; look < 15; look++) begin
+      for (int cell_number = 0; cell_number < CELLS; cell_number++) send_beam(cell_number, random_between(-3, 3), 7, 1'b0, STYLE_RANDOM, 2048, 1);
+      wait_input_idle();
+    end
+    for (int cell_number = 0; cell_number < CELLS; cell_number++) send_write(ADDRESS_CLOSE, 32'(cell_number));
     send_status(1'b0);
     finish_test();
   endtask
@@ -1823,15 +2015,23 @@ module ebla_dds_tb;
     send_beam(24, 0, 7, 1'b1);
     send_status(1'b0);
 
-    // the 21st beat of a beam waits on the pins through BIST, and the beats after it
-    // carry a beam or a configuration header that restarted framing would take
+    // the 20th beat of a beam is accepted at the first edge of bist_en and discarded,
+    // the 21st waits on the pins through BIST, and the beats after it carry a beam
+    // or a configuration header that restarted framing would take
     for (int pass = 0; pass < 2; pass++) begin
       longint accepted_before;
+      int waited;
       barrier();
       bist_quiet();
       accepted_before = accepted_count;
       push_beam_with_headers(32, pass == 0 ? {1'b1, 4'd7, 8'd0, 6'd33, 1'b0} : {19'(random_word()), 1'b1});
       while (accepted_count < accepted_before + 19) wait_core(1);
+      waited = 0;
+      while (!s_axis_tready) begin
+        wait_core(1);
+        waited++;
+        if (waited > 100) stop_with_failure($sformatf("s_axis_tready low for %0d cycles after the 19th beat of a beam packet", waited));
+      end
       bist_en = 1'b1;
       wait_core(1);
       if (accepted_count != accepted_before + 20) stop_with_failure("bench: the 20th beat was not accepted at the first edge of bist_en");
@@ -1927,8 +2127,7 @@ module ebla_dds_tb;
     end
     wait_out(40);
     if (!(m_axis_tvalid && output_packet_open && expected_queue.size() == 2)) stop_with_failure("bench: no output packet open before the output reset");
-    void'(expected_queue.pop_front());
-    model_count(LOST_STACKS);
+    lose_head_stack();
     accepted_before = accepted_count;
     assert_reset_out();
     wait_out(300);
@@ -1993,8 +2192,7 @@ module ebla_dds_tb;
       if (!(m_axis_tvalid && output_packet_open && expected_queue.size() == 1 && (variant == 0 || expected_queue[0].received == BINS - 8))) begin
         stop_with_failure("bench: the stack is not held at the output as planned before the output reset");
       end
-      void'(expected_queue.pop_front());
-      model_count(LOST_STACKS);
+      lose_head_stack();
       assert_reset_out();
       wait_out(10);
       @(posedge clk_out);
@@ -2110,7 +2308,13 @@ module ebla_dds_tb;
     measure_start_count = 0;
     measure_first_cycle = 0;
     burst_active = 1'b0;
-    burst_previous_start = -1;
+    burst_previous_full = 1'b0;
+    burst_pattern = 1'b0;
+    frame_open = 1'b0;
+    frame_beam = 1'b0;
+    frame_beats = 0;
+    window_start = -1;
+    window_header = '0;
     edges_since_core_release = 0;
     edges_since_bist_exit = 1000000;
     bist_high_edges = 0;
