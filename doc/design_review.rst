@@ -102,3 +102,47 @@ the outcome on the design as built.
      - none
      - Port delays count from the mean clock arrival at the block's registers, because the front-end's clock has the same insertion delay. What binds is the spread of the port registers' arrivals, which sign-off holds to 500 ps of the mean.
      - ``signoff run`` timing and clocks checks, both modes; integration notes, Clocks and port timing
+
+One-lane change
+---------------
+
+Trial synthesis gave 44,009 cells with two lanes and 31,758 with one,
+against about 32,000 instances, so the block moved to one lane at one beam
+pair per 128 cycles (run S1, specification, Data flow). The changed plan was
+reviewed in the same way. Rows 1 and 8 above describe the two-lane plan, and
+the one-lane schedule below replaces the fix of row 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Beam A (shift 0) reads bins 125 to 127 in groups 1 to 3 in cycles 125 to 127, and beam B (shift 1) follows at once and reads bins 1 to 3 in the same groups in cycles 128 to 130. All three of A's write-backs lose their slots, and in cycle 131 group 3 must write A's bin 127 while group 1 writes B's bin 1. The lane register holds each sum for one cycle only.
+     - serious
+     - Each bank group has a write-back register beside its SRAMs. A write-back whose slot is taken by a read is held there and written one cycle later, so the lane-to-group bus carries one word per cycle. The register keeps every write-back of its group, and the forward select reads it and the lane's result register.
+     - bench ``test=boundary`` (back-to-back beams over all 16 pairs of shifts mod 4, exact 128-cycle spacing checked); assertions in ``ebla_bank_group`` (one access per group and cycle, write-back at most four cycles after its read, no write-back while one is held); goal ``bench_beam_cycles`` at most 128 from ``test=workload`` (127.92)
+   * - 16
+     - A beam packet that ends early lets three beams meet within four cycles. A (shift 0) reads group 2 in cycle 126, a one-beat packet (shift 1) reads it in cycle 129 and C (shift 2) in cycle 130, so A's write-back lands five cycles after its read, and a C of A's cell reads A's word outside the forward window.
+     - serious
+     - Every beam packet takes a window of 128 lane cycles from its first beat. The ingress accepts no packet before the window of the last beam lets the next first beat follow, so missing and out-of-range bins are idle cycles.
+     - bench ``test=boundary``, short-packet section (a short packet of 1, 2, 31 or 63 beats between two full beams, all 16 combinations of shift steps mod 4, stacks checked, the review's case on one cell); every run checks that no packet is accepted inside a beam's window
+   * - 17
+     - The middle stage's longest run is about 2.2 mm, not 1.4 mm: A_DOUT bit 0 of the west column and bit 63 of the east column are each about 1.7 mm from the lane at the middle, plus about 0.5 mm across the channel. The write-back runs as far.
+     - minor
+     - The timing budgets state 2.2 mm for both loop stages.
+     - both loop stages read at the slow corner in the first placement of the one-lane design (run P3)
+   * - 18
+     - Sections outside the changed one still described two lanes. An assertion of the two-lane rule (no group read in consecutive cycles) fires at every boundary with a shift step of 3 mod 4.
+     - minor
+     - The specification, micro-architecture and interface are rewritten for one lane. Only the assertions of one access per group and cycle and of a write-back within four cycles stay.
+     - every bench run, with the assertions on
+   * - 19
+     - No planned run reaches the forward select. Beams of one cell meet on a pending word only when the second shift exceeds the first by 125 to 127, which the runs over shifts mod 4 and across closes do not pick.
+     - minor
+     - The bench adds back-to-back beams of one cell with shift steps of 125, 126 and 127.
+     - bench ``test=boundary``, forward section (264 beams with steps of 127, 126 and 125 from first shifts 0, -1, -2, -3, -62 and -125, pending words on all four groups at each distance, near misses in cell and word that must not be forwarded)

@@ -6,6 +6,11 @@ module ebla_dds_tb;
   localparam int SWEEP_CYCLES = 2048;
   localparam int SWEEP_SLACK = 32;
 
+  // A configuration packet opens no window. After its last beat ready is low for
+  // one cycle, and the next header is registered before its first beat is taken,
+  // in the worst case in a further cycle of its own.
+  localparam int CONFIG_FOLLOW_CYCLES = 3;
+
   // a drain has cleared its last word only once the output has taken all beats
   // of the stack but those that the FIFO, the output register and the reads in
   // flight can hold
@@ -224,6 +229,9 @@ module ebla_dds_tb;
   int frame_beats;
   longint window_start;
   logic [19:0] window_header;
+  int config_follow_checks;
+  bit config_ended;
+  longint config_end_cycle;
   int edges_since_core_release;
   int bist_high_edges;
   int edges_since_bist_exit;
@@ -468,6 +476,21 @@ module ebla_dds_tb;
       end
     end
 
+    // beam packet straight after a configuration packet, with valid held high
+    if (!s_axis_tvalid) config_ended = 1'b0;
+    if (input_accepted && !frame_open && config_ended) begin
+      config_ended = 1'b0;
+      if (config_follow_checks > 0 && !s_axis_tuser[0]) begin
+        config_follow_checks--;
+        $display("beam packet with header %h accepted %0d cycles after the last beat of the configuration packet before it",
+                 s_axis_tuser, core_cycle - config_end_cycle);
+        if (core_cycle - config_end_cycle > CONFIG_FOLLOW_CYCLES) begin
+          report_error($sformatf("beam packet with header %h accepted %0d cycles after the last beat of the configuration packet before it, with s_axis_tvalid high throughout, where a configuration packet opens no window and the beam must follow within %0d cycles",
+                                 s_axis_tuser, core_cycle - config_end_cycle, CONFIG_FOLLOW_CYCLES));
+        end
+      end
+    end
+
     // beam windows, seen from the packet framing alone
     if (input_accepted && !frame_open) begin
       if (window_start >= 0 && core_cycle - window_start < BINS) begin
@@ -491,6 +514,8 @@ module ebla_dds_tb;
       if (s_axis_tlast) begin
         burst_previous_full = frame_beam && frame_beats == BEATS;
         burst_pattern = burst_pattern && burst_previous_full;
+        config_ended = !frame_beam;
+        config_end_cycle = core_cycle;
       end
     end
     if (input_accepted) begin
@@ -1760,6 +1785,21 @@ module ebla_dds_tb;
     send_beam(16, 0, 9, 1'b1);
     send_status(1'b0);
 
+    // a one-beat configuration packet between beams, first shown after the window
+    // of the beam before has run out and then while that window still runs
+    config_follow_checks = 2;
+    send_beam(20, 0, 7, 1'b0);
+    send_gap(16);
+    send_write(ADDRESS_HEADROOM, 32'd2);
+    send_beam(20, 1, 7, 1'b0);
+    send_beam(20, 2, 7, 1'b0);
+    send_write(ADDRESS_HEADROOM, 32'd2);
+    send_beam(20, -1, 7, 1'b1);
+    wait_input_idle();
+    if (config_follow_checks != 0) report_error($sformatf("bench: %0d beam packets were not seen straight after a configuration packet with s_axis_tvalid held high", config_follow_checks));
+    config_follow_checks = 0;
+    send_status(1'b0);
+
     // requests that wait behind a drain are merged
     send_beam(17, 0, 7, 1'b0);
     send_beam(17, 0, 7, 1'b1);
@@ -2315,6 +2355,9 @@ module ebla_dds_tb;
     frame_beats = 0;
     window_start = -1;
     window_header = '0;
+    config_follow_checks = 0;
+    config_ended = 1'b0;
+    config_end_cycle = 0;
     edges_since_core_release = 0;
     edges_since_bist_exit = 1000000;
     bist_high_edges = 0;
