@@ -1,69 +1,398 @@
 Ebla-DDS integration notes
 ==========================
 
-Ebla-DDS is delivered as a hard block with its GDS, an abstract LEF, a
-Liberty timing model for each corner, the routed netlist and the SDC that
-signed it off. These notes give what the chip around it must provide. The
-ports and their behaviour are in the Ebla-DDS interface document, and the
-figures of the signed-off layout in the run records.
+Ebla-DDS is a hard block of one flat level, ``ebla_dds``, on IHP SG13G2. It
+holds eight ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` SRAMs in two rows of four
+against its north and south edges, with the logic in the channel between
+them. The chip carries one instance. The block routes on Metal1 to TopMetal1 and takes
+its supply from the chip's power grid on TopMetal2. What is seen at the ports
+is specified in the Ebla-DDS interface document, and the floorplan and clock
+tree in the Ebla-DDS specification.
 
-Supply
-------
+Outline and pins
+----------------
 
-The block's supply pins are its TopMetal1 stripes, 2.2 um wide, running
-north to south. A stripe of each net repeats every 37.8 um. The block routes
-nothing on TopMetal2, which belongs to the chip's power grid.
+The outline is a rectangle of 3,588.00 um by 2,400.30 um, with the core
+inset by 7.68 um in x and 7.56 um in y. The origin is the south-west corner
+of the outline. The block is placed in R0, so that the beam inputs face the
+front-end on the west edge, the output stream and ``clk_out`` leave on the
+east edge, and the resets, test and BIST ports are on the south edge. The
+north edge has no signal pin.
 
-The chip's TopMetal2 straps must cross the block east to west, VDD and VSS
-alternating, with a strap of each net every 100 um. The first VDD strap
-lies 25 um and the first VSS strap 75 um above the block's south edge, and
-a TopVia2 array joins each strap to every stripe of its net that it crosses.
-The block's static IR drop is signed off with its supply fed only at these
-crossings, at most 3% of the supply on each rail.
+Every signal pin is 0.2 um wide and reaches 0.72 um in from the die edge, on
+Metal3 on the west and east edges and on Metal2 on the south edge. The pins
+lie on the kit's tracks counted from the origin, 0.48 um apart in x on Metal2
+and 0.42 um apart in y on Metal3, so an origin on these pitches keeps them on
+the chip's tracks. The west and east pins are spread over the height of the
+channel. The south pins stand about 1.44 um apart in the five openings beside
+the SRAM columns, so a bus whose range spans a column has no pin over it.
+
+Positions below are pin centres in um from the origin, along x on the south
+edge and along y on the west and east edges. The first pin is bit 0 and the
+last pin the highest bit.
+
+.. include:: pin_map.rst
 
 Clocks and port timing
 ----------------------
 
-``clk_core`` enters at the south-west corner and ``clk_out`` on the east
-edge. The port budgets of the interface (4.7 ns on the beam inputs and
-9.0 ns on the outputs outside the block, 9.0 ns both ways on ``m_axis_``)
-count from the mean clock arrival at the block's registers, because the
-front-end's clock carries the same insertion delay as the block's tree. The
-chip's clock tree must therefore deliver ``clk_core`` to the front-end's
-port registers with the block's insertion delay, within the skew limit of
-0.6 ns, and ``clk_out`` to the receiver of ``m_axis_`` likewise. The
-Liberty views state the clock-to-output and setup of each port against the
-clock pin, with the block's own insertion delay included.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - south edge, at the south-west corner
+     - 85 MHz (11.76 ns)
+     - 25 MHz (40 ns)
+     - 0.35 ns
+     - 0.05 ns
+   * - ``clk_out``
+     - east edge, north of the output stream
+     - 50 MHz (20 ns), asynchronous to ``clk_core``
+     - 25 MHz (40 ns)
+     - 0.6 ns
+     - 0.05 ns
+
+``clk_core`` comes from the front-end's divider beside the ADC interface, so
+the block's south-west corner is placed next to it. Inside the block a
+trunk runs north on TopMetal1 to the channel, where a balanced tree drives
+every register and the SRAMs' clock pins, ``A_BIST_CLK`` included.
+``clk_out`` serves only the output FIFO's read side and the output register.
+
+Port delays count from the mean arrival of the port's clock at the block's
+registers, since the front-end's clock carries the same insertion delay as
+the block's tree. The chip's clock tree must therefore clock the front-end's
+port registers with the block's mean ``clk_core`` arrival, and the receiver
+of ``m_axis_`` with the block's mean ``clk_out`` arrival, both measured from
+the block's clock pins. Any difference between the two arrivals comes out of
+the port budgets below, in setup on one side of a port and in hold on the
+other. Sign-off holds the clock arrival at every port register to within
+0.5 ns of the mean. The mean arrivals below are those from which sign-off
+counts the port budgets, with an ``sg13g2_buf_4`` at the clock pin and 5%
+on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Signed-off run
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.7 ns
+     -
+   * - ``clk_core`` skew over every register and the 16 SRAM clock pins, slow corner
+     - 0.6 ns
+     -
+   * - ``clk_core`` mean arrival at the registers, slow corner
+     -
+     -
+   * - ``clk_core`` mean arrival at the registers, fast corner
+     -
+     -
+   * - ``clk_out`` mean arrival at the registers, slow corner
+     -
+     -
+   * - ``clk_out`` mean arrival at the registers, fast corner
+     -
+     -
+
+The budgets are the delay outside the block in ``func``. In ``shift`` every
+port has 16.0 ns both ways, and the minimum delay of every port is 0.0 ns in
+both modes. Each input is assumed to be driven by an ``sg13g2_buf_4`` and
+each port to carry 50 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``
+     - ``clk_core``
+     - 4.7
+     -
+   * - ``s_axis_tready``
+     - ``clk_core``
+     -
+     - 9.0
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_sel``
+     - ``clk_core``
+     - 4.7
+     -
+   * - ``bist_dout``
+     - ``clk_core``
+     -
+     - 9.0
+   * - ``scan_si[7:0]``, ``scan_so[7:0]``, ``scan_en``, ``scan_mode``
+     - ``clk_core``
+     - 4.7
+     - 9.0
+   * - ``m_axis_tready``
+     - ``clk_out``
+     - 9.0
+     -
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+     - ``clk_out``
+     -
+     - 9.0
+   * - ``scan_si[8]``, ``scan_so[8]``
+     - ``clk_out``
+     - 4.7
+     - 9.0
 
 Resets
 ------
 
-``rst_core_n`` is the AXI4-Stream reset of the beam stream, so the beam
-source must be reset with it and start with a new packet afterwards. Each
-reset must stay low for at least 8 cycles of ``clk_out`` while both clocks
-run, and both clocks must run for 16 cycles of ``clk_out`` after its release.
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_out_n`` the
+``clk_out`` domain. Both are active low, asserted asynchronously and released
+through a two-stage synchronizer inside the block, which holds each reset
+tree within one ``clk_core`` period of its pin. Each reset must stay low for
+at least 8 cycles of ``clk_out``, because the flush of the output FIFO relies
+on the other domain seeing it. Both clocks must run while either reset is
+asserted and for at least 16 cycles of ``clk_out`` after either is released.
+The two resets can be asserted and released in any order.
+
+A first beat of the beam stream cannot be told from any other by its content,
+so the beam source must share ``rst_core_n`` as its AXI4-Stream reset
+(ARESETn). It is reset with the core and starts with a new packet afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``rst_core_n`` low alone
+     - ``rst_out_n`` low alone
+   * - ``s_axis_tready``
+     - low while asserted, and after release until the banks are swept (2,048 cycles and the synchronizer)
+     - unaffected
+   * - ``m_axis_tvalid``
+     - a beat already presented stays until accepted, an open packet is then ended by an aborted beat, and the FIFO content is discarded
+     - low while asserted, and after release until new data reaches the output
+   * - ``bist_dout``
+     - 0 while asserted
+     - unaffected
+   * - stacks and counters
+     - all stacks, counters and registers are lost
+     - the stack in the FIFO or being drained is lost, its drain still clears it, and ``lost_stacks`` is incremented
+
+An aborted beat has ``m_axis_tlast`` high, a looks field of 0, the cell of the
+packet that it ends, and its other fields and data 0. Where the two resets
+overlap, each domain acts as for its own reset.
 
 Memory BIST
 -----------
 
-``bist_en`` is registered inside the block before it switches the SRAMs.
-The other BIST inputs drive the SRAMs without registers and are timed as
-inputs on ``clk_core``. The controller must hold ``bist_men`` low in the first
-two cycles in which ``bist_en`` is high and in the cycle in which it falls,
-because the SRAMs allow no access at the clock edge before or after their
-BIST enable changes. A read at edge t appears on ``bist_dout`` after edge
-t+2, selected by ``bist_sel`` at edge t+2.
+The chip's memory BIST controller runs on ``clk_core`` and reaches the eight
+SRAMs through the ``bist_`` ports on the south edge. SRAM index n is bank
+group n / 2, with n even for the power SRAM and n odd for the cross SRAM. The
+controller must keep to the following rules.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``bist_en``
+     - registered once in the block before it drives the SRAMs' BIST enable
+   * - other BIST inputs
+     - drive the SRAMs without registers, through a buffer at each SRAM pin, so an access at a rising edge of ``clk_core`` takes the inputs set up before it
+   * - guard cycles
+     - ``bist_men`` is held low in the first two cycles in which ``bist_en`` is high and in the cycle in which it falls, because the SRAMs allow no access in the cycle before or after their BIST enable changes
+   * - read latency
+     - a read at edge t appears on ``bist_dout`` after edge t+2
+   * - ``bist_sel``
+     - selects the SRAM whose read data drives ``bist_dout``, and is sampled at edge t+2 for a read at edge t
+   * - read data
+     - each SRAM's read data, as ``bist_dout`` shows it, is held until the next read of that SRAM, and is 0 from a core reset until its first read
+
+Entering BIST stops the block. ``s_axis_tready`` falls, a beam in progress is
+abandoned, and a stack packet being drained is ended by an aborted beat.
+Leaving BIST acts on the stacks as a core reset does, but keeps the counters,
+and ``s_axis_tready`` rises once the banks are swept. BIST does not reset the
+beam source, which holds its beat while ``s_axis_tready`` is low. The rest of
+a packet that was in progress when BIST began is accepted after BIST and
+discarded.
+
+Scan
 ----
 
-``scan_en`` and ``scan_mode`` are held low in functional operation. The
-nine chains, their lengths and their order are listed in the scan report of
-the signed-off run. Shift runs at 25 MHz on both clocks.
+Every flip-flop is a scan flip-flop, in nine chains stitched by location in
+the layout, so only the final netlist carries the chains. ``scan_en`` and
+``scan_mode`` are low in functional operation and high during shift, which
+runs at 25 MHz on both clocks. ``scan_en`` also opens every clock gate, and
+``scan_mode`` bypasses the reset synchronizers, so both resets must be held
+high during shift. The chain order is in
+``build/ebla_dds/reports/scan_chains.txt``.
 
-Antennas
---------
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Flip-flops
+   * - 0
+     - ``clk_core``
+     - ``scan_si[0]``
+     - ``scan_so[0]``
+     -
+   * - 1
+     - ``clk_core``
+     - ``scan_si[1]``
+     - ``scan_so[1]``
+     -
+   * - 2
+     - ``clk_core``
+     - ``scan_si[2]``
+     - ``scan_so[2]``
+     -
+   * - 3
+     - ``clk_core``
+     - ``scan_si[3]``
+     - ``scan_so[3]``
+     -
+   * - 4
+     - ``clk_core``
+     - ``scan_si[4]``
+     - ``scan_so[4]``
+     -
+   * - 5
+     - ``clk_core``
+     - ``scan_si[5]``
+     - ``scan_so[5]``
+     -
+   * - 6
+     - ``clk_core``
+     - ``scan_si[6]``
+     - ``scan_so[6]``
+     -
+   * - 7
+     - ``clk_core``
+     - ``scan_si[7]``
+     - ``scan_so[7]``
+     -
+   * - 8
+     - ``clk_out``
+     - ``scan_si[8]``
+     - ``scan_so[8]``
+     -
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 stripes of ``VDD`` and ``VSS``,
+which run north to south over the full height of the outline. Below them
+Metal5 stripes of each net run east to west every 75.6 um, and Metal1
+carries the cell rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block's TopMetal1 stripes
+     - Chip's TopMetal2 straps
+   * - direction
+     - north to south
+     - east to west
+   * - width
+     - 2.2 um
+     - set by the chip
+   * - pitch of each net
+     - 37.8 um, ``VDD`` and ``VSS`` alternating
+     - 100 um, ``VDD`` and ``VSS`` alternating
+   * - first of each net
+     - ``VSS`` at x = 17.13 um, ``VDD`` at x = 36.03 um
+     - ``VDD`` at y = 25 um, ``VSS`` at y = 75 um
+   * - count
+     - 95 ``VSS``, 94 ``VDD``
+     - 24 of each
+
+Positions are centres from the block's origin. A TopVia2 array must join
+each strap to every stripe of its net that it crosses. The block's static IR
+drop is signed off with its supply fed at these crossings only, so the chip's
+straps must keep this pitch and these offsets over the whole outline.
+
+Static drops add through the levels, so the chip's IR-drop limit is shared.
+The block is allowed 3% of the supply on each rail, from the crossings to its
+cells, and takes the figure given below. The chip's grid, from its supply to
+the crossings over the block, is left with the chip's limit less the block's
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Signed-off run
+   * - static IR drop on ``VDD``, fed at the crossings
+     - 3%
+     -
+   * - static IR drop on ``VSS``, fed at the crossings
+     - 3%
+     -
+   * - power at 85 MHz on the testbench's sustained workload, typical corner
+     -
+     -
+
+Chip layout over the block
+--------------------------
+
+The abstract blocks Metal1 to TopMetal1 over the whole outline, pins
+included, and holds no shape on TopMetal2. The chip routes nothing on Metal1
+to TopMetal1 over the block, reaches every pin from outside the outline, and
+uses TopMetal2 over the block for the power straps only.
+
+The block's GDS fills every free site with filler cells but holds no metal
+fill. The chip's metal fill must cover the block's area on every layer, so
+that the density rules hold there as elsewhere. The block's DRC leaves out
+the kit's extra rules, which take over an hour on this die, so the chip's
+full DRC is the first to apply them to the block.
 
 Every input port has an antenna diode beside its first cell, because the
-abstract carries no antenna figures and a long chip-level wire can reach
-the port. Outputs are driven by buffers of the block.
+abstract carries no antenna figures and a long chip-level wire can reach the
+port. Outputs are driven by buffers of the block.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into
+``build/ebla_dds/views``, and ``make check-views`` reads them back. The check
+loads the LEF and the three Liberty files in OpenROAD with the block as the
+one instance of a wrapper, compares every port's presence and direction with
+the netlist, and compares each port group's slack with sign-off's. It reads
+sign-off's timing from ``make signoff``, or alone from a run of ``make
+check-views-timing`` first. ``make pin-map`` writes the pin map above again
+from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``ebla_dds.gds``
+     - the layout that sign-off reads
+   * - ``ebla_dds.lef``
+     - abstract with pins, supply stripes and whole-layer obstructions
+   * - ``ebla_dds.v``
+     - final netlist without the physical-only cells (fill and antenna diodes)
+   * - ``ebla_dds_physical.v``
+     - final netlist with every cell and the supply connections
+   * - ``ebla_dds_slow.lib``, ``ebla_dds_typ.lib``, ``ebla_dds_fast.lib``
+     - timing models of the ``func`` mode, one corner each
+   * - ``ebla_dds_slow.spef``, ``ebla_dds_typ.spef``, ``ebla_dds_fast.spef``
+     - the final extraction at each corner
+   * - ``ebla_dds_func.sdc``, ``ebla_dds_shift.sdc``
+     - the constraints of each mode, written as plain SDC
+
+The Liberty models state each port's clock-to-output and setup against the
+clock pin, with the block's insertion delay included. They carry no derates
+and no port drivers, which a chip-level run applies itself, and no minimum
+clock-to-output, so hold at the outputs and the ``shift`` mode are timed at
+the chip on the netlist with its SPEF and the mode's SDC.

@@ -14,10 +14,9 @@ foreach tie [list $::kit_tie_lo $::kit_tie_hi] {
 
 buffer_ports -inputs -outputs
 
-source flow/regions.tcl
+source flow/pin_registers.tcl
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
-place_units
 
 # Global placement leaves a few registers over the SRAM rows, pulled by the
 # south pins. They move to the channel's edge, so that the column gaps keep

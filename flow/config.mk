@@ -40,11 +40,6 @@ PLACE_DENSITY = 0.60
 MAX_WIRE_LENGTH = 800
 # buffer of each SRAM BIST input, placed at its pin
 BIST_INPUT_BUFFER = sg13g2_buf_2
-# unit boxes of ingress, lane and drain at this density, the lane's box twice
-# as wide as tall and the ingress's square
-REGION_DENSITY = 0.45
-LANE_REGION_ASPECT = 2
-WEST_REGION_ASPECT = 1
 # Setup is repaired to 0.3 ns above zero, which leaves room for the clock
 # tree and routing until each stage's margin is set from this block's runs.
 SETUP_MARGIN = 0.3
