@@ -126,15 +126,16 @@ Aligner
 
 The aligner adds the shift to the input bins 2k and 2k+1 and sends both to
 the lane in consecutive cycles, in stack bin order. A stack bin outside 0 to
-127 keeps its cycle as an idle one. The aligner sits with the ingress at the
-west end of the channel, because the exponent difference of a first beat
-comes from the cell-table lookup in the same cycle.
+127 keeps its cycle as an idle one. The aligner must sit near the cell
+table, because the exponent difference of a first beat comes from the
+cell-table lookup in the same cycle.
 
 Lane
 ----
 
-The lane registers each bin on arrival, so that the run from the west end of
-the channel has a cycle of its own. The products take one stage and their
+The lane registers each bin on arrival, so that the run from the aligner,
+whose sample registers stand by the beam inputs on the west edge, has a
+cycle of its own. The products take one stage and their
 sums a second. The sums stage also decodes the exponent difference into a
 direction and a shift amount, so that the scaling stage starts from
 registers. For d > 0 the sum is shifted right by 2d - 1, incremented and

@@ -334,35 +334,23 @@ longest run. Two outer columns at equal distance are the shortest worst case
 for any order, and the natural order keeps the bus bits in sequence along
 the channel.
 
-The placement script places the units by query. Every register, clock gate
-and SRAM keeps its unit's instance prefix after flat synthesis, and a gate
-joins a unit when all its loads, or else all its named neighbours, belong to
-that unit. After global placement each unit is scaled into a box of its own
-at 45% density.
+The bank groups' registers are placed by query before global placement and
+held there while it runs. Each read-data register goes to the A_DOUT pin
+that it loads from, and each write-back register bit to the A_DIN pin that
+it feeds, in the rows next to the SRAM's pin edge. Each BIST input pin of
+each SRAM gets its own buffer at the pin, so that the BIST bus reaches every
+column on strong drivers. The lane registers each bin on arrival from the
+aligner, so that the run to the lane takes a cycle of its own wherever the
+two units are placed.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Box
-     - Reason
-   * - ingress, cell table, aligner
-     - square, against the west core edge, centred on the channel
-     - beam inputs from the west edge; the cell-table lookup of a first beat feeds the aligner in the same cycle
-   * - lane
-     - twice as wide as tall, at the centre of the channel
-     - equal runs to the outer columns
-   * - drain, output FIFO, output stream
-     - the full channel height against the east core edge
-     - output stream and ``clk_out`` on the east edge
-
-The bank groups need no box. Their read-data registers are placed at the
-A_DOUT pin that each one loads from, and their write-back register bits at
-the A_DIN pin that each one feeds, before global placement, and held there
-while it runs. Each BIST input pin of each SRAM gets its own buffer at the
-pin, so the BIST bus reaches every column on strong drivers. The aligner
-sits with the ingress, so each bin crosses the channel to the lane in a
-cycle of its own, through the lane's input registers.
+The other units are placed by the global placer. The plan put the ingress,
+cell table and aligner within about 200 um of the west edge and the drain
+and FIFO at the east end. Run P3 placed them so, by scaling or moving each
+unit into a box after global placement, and the global route of that
+placement needed 14.7 m of wire against 7.0 m for the free placement, with
+32,769 overflows left after two rounds. The units therefore stay where the
+placer puts them, which is near the middle of the channel for the cell
+table, drain and FIFO. The run records give their positions.
 
 The column gaps of about 100 um carry the south-edge signals and the clock.
 Soft placement blockages keep them free of logic other than buffers.

@@ -89,3 +89,33 @@ the placed design area, SRAMs included.
      - not run
      - not measured
      - ``r3_eco.rst``
+   * - P3 E9
+     - ed6d46a
+     - placement, unit boxes (scaled)
+     - -0.135
+     - -0.135
+     - not yet repaired
+     - 120,969 after two rounds (probe)
+     - not routed
+     - 4,760,120
+     - ``p3_placement.rst``
+   * - P3 E10
+     - ed6d46a, units moved whole
+     - placement
+     - +0.067
+     - 0
+     - not yet repaired
+     - 32,769 after two rounds (probe)
+     - not routed
+     - not measured
+     - ``p3_placement.rst``
+   * - P3 E11
+     - af95938
+     - placement, free, bank-group registers at their pins
+     - +0.328
+     - 0
+     - not yet repaired
+     - 21 after two rounds (probe)
+     - not routed
+     - 4,635,011
+     - ``p3_placement.rst``

@@ -58,7 +58,15 @@ Steps
    * - E9
      - gates join the unit of their loads first, no setup from ``scan_en`` in the flow's own mode, a buffer at each SRAM BIST pin, wire-length limit of 800 um in repair
      - -0.135 / -0.135
-     - One endpoint: ``s_axis_tuser[1]`` to ``u_ingress.tready``, the entry check.
+     - One endpoint: ``s_axis_tuser[1]`` to ``u_ingress.tready``, the entry check. The clock tree on this placement (make cts) reached 3.138 ns at the latest sink before extraction, against 2.630 ns in R2, and the first global route needed more than nine rerouting rounds (stopped).
+   * - E10
+     - units moved whole into their boxes instead of scaled
+     - +0.067 / 0
+     - Global-route probe (two rerouting rounds): 14.7 m of wire, 45.6% of the resources, 32,769 overflows.
+   * - E11
+     - no unit boxes; bank-group registers at their pins, BIST pin buffers, the lane input registers and the constraint changes of E7 to E9 kept
+     - +0.328 / 0
+     - Global-route probe: 7.0 m of wire, 20.4% of the resources, 21 overflows after two rounds. Read-data registers within 40 um of their pins.
 
 Cause and fix
 -------------
@@ -83,30 +91,68 @@ sign-off mode. The flow now holds ``scan_mode`` at 0 and repairs no setup
 from ``scan_en``, and keeps ``scan_en`` free for hold repair on the shift
 paths.
 
-Result of E9
-------------
+Global-route probes
+-------------------
+
+Each placement was routed globally with the flow's layer adjustments and two
+rerouting rounds (``global_route -congestion_iterations 2
+-allow_congestion``), to judge it before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Wirelength
+     - Resources used
+     - Overflow
+   * - R2, two lanes, free placement
+     - 5.6 m
+     - 15.6%
+     - 1
+   * - E9, units scaled into boxes, after the clock tree
+     - 19.3 m
+     - 57.1%
+     - 120,969
+   * - E10, units moved into boxes
+     - 14.7 m
+     - 45.6%
+     - 32,769
+   * - E11, free placement with the bank-group registers at their pins
+     - 7.0 m
+     - 20.4%
+     - 21
+
+Half of the wire of E9 and E10 was on buffers that repair added to long
+nets. The cause was not found in the time at hand, beyond the long runs that
+the plan's unit positions imply between the bank groups and a drain at the
+east end.
+
+Result
+------
+
+E11 is the placement of record. The unit boxes are left out of the flow and
+the plan's unit positions are not met: the cell table sits at x = 1,578 to
+2,271 um, the drain at 1,789 to 2,472 um and the FIFO at 2,542 to 3,063 um,
+while the aligner's sample registers and the ingress's beam data registers
+stand at the west edge (median x of 75 um for the aligner). The
+bank-group registers, the BIST pin buffers and the lane input registers
+stay.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - E1
-     - E9
+     - E11
    * - setup WNS at slow
      - +0.327 ns
-     - -0.135 ns (one endpoint)
+     - +0.328 ns
    * - read-data register to its A_DOUT pin, worst
      - 1,306 um
-     - 78 um
-   * - ingress registers, median x
-     - 1,348 um
-     - 319 um (beam data registers at 20 um)
-   * - cell table registers, x
-     - 1,562 to 2,136 um
-     - 359 to 547 um
-   * - FIFO registers, median x
-     - 2,568 um
-     - 3,439 um (core edge at 3,583 um)
+     - 40 um
+   * - global-route wirelength, two rounds
+     - not probed
+     - 7.0 m
 
 The loop's two long stages at the slow corner in E9::
 
@@ -117,10 +163,14 @@ The loop's two long stages at the slow corner in E9::
   loop write-back to write-back registers at slow: slack, startpoint, endpoint
      8.159  u_lane.result_data[59]$_DFF_PN0_/Q    u_group3.held_data[59]$_DFF_PN0_/D
 
-E9 is within 5% of the period (0.59 ns) at its one failing endpoint. The
-ingress box reaches 556 um from the west edge. The beam data registers sit
-within 20 um of it, the control and header registers at 320 to 400 um and
-the cell table at 350 to 570 um, because the entry check (``s_axis_tuser``
-through the cell table to ``s_axis_tready``) binds, and a narrower box makes
-the table taller. That is farther than the 200 um that the plan gave the
-whole ingress.
+and in E11, the placement of record::
+
+  loop middle stage at slow: slack, startpoint, endpoint
+     3.457  u_group3.held_data[0]$_DFF_PN0_/Q     u_lane.result_data[16]$_DFF_PN0_/D
+  loop write-back to SRAM inputs at slow: slack, startpoint, endpoint
+     6.160  u_lane.result_group[0]$_DFF_PN0_/Q    u_group1.u_sram_power.u_macro/A_DIN[4]
+  loop write-back to write-back registers at slow: slack, startpoint, endpoint
+     8.380  u_lane.result_data[61]$_DFF_PN0_/Q    u_group3.held_data[61]$_DFF_PN0_/D
+
+Both stages pass at the slow corner with ideal clocks. The RTL is frozen at
+this placement (runs/freeze.rst).
