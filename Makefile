@@ -103,13 +103,13 @@ $(STAMPS)/cts: flow/6_cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/ti
 
 $(STAMPS)/grt: flow/7_grt.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/cts FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_LAYER_ADJUSTMENTS) \
-	  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ITERATIONS) $(MAX_WIRE_LENGTH))
+	  $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ITERATIONS))
 $(STAMPS)/drt: flow/8_drt.tcl $(FLOW_COMMON) $(STAMPS)/grt FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ANTENNA_RATIO_MARGIN) \
 	  $(ANTENNA_ITERATIONS))
 $(STAMPS)/eco: flow/8_eco_extract.tcl flow/8_eco.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/drt FORCE
 	$(call stamp, $(CORNERS) $(THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ANTENNA_RATIO_MARGIN) \
-	  $(ANTENNA_ITERATIONS) $(MAX_WIRE_LENGTH))
+	  $(ANTENNA_ITERATIONS))
 $(STAMPS)/final: flow/9_final.tcl flow/extract.tcl flow/timing_report.tcl $(FLOW_COMMON) $(STAMPS)/eco FORCE
 	$(call stamp, $(CORNERS))
 $(STAMPS)/gds: flow/stream_gds.py $(STAMPS)/final FORCE

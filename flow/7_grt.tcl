@@ -119,8 +119,7 @@ proc electrical_violations { } {
 # gives long nets more capacitance than the estimate (SRAM BIST inputs and read
 # data broke the limits by up to 25% after extraction).
 set electrical [electrical_violations]
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
-  -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 set setup [worst_slack max slow]
 set hold [expr { min([worst_slack min fast], [worst_slack min slow]) }]
 if { $setup < $::env(GRT_SETUP_MARGIN) } {
@@ -130,9 +129,10 @@ if { $hold < $::env(GRT_HOLD_MARGIN) } {
   unset_dont_use $::kit_cells_hold
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
   set_dont_use $::kit_cells_hold
-  # hold delay cells are weak drivers and can land on long nets
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN) \
-    -max_wire_length $::env(MAX_WIRE_LENGTH)
+  # Hold delay cells are weak drivers and can land on long nets. The wire
+  # length limit is left to placement, because on global routes it ran for
+  # over 30 minutes without ending its first pass.
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 }
 global_route -start_incremental
 detailed_placement

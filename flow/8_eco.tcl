@@ -156,13 +156,13 @@ for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round 
   utl::info FLW 77 "[step_up_drivers] drivers stepped up, round $round"
 }
 if { [electrical_violations] > 0 } {
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if { $hold < $::env(ECO_HOLD_MARGIN) } {
   unset_dont_use $::kit_cells_hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
   set_dont_use $::kit_cells_hold
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
+  repair_design -slew_margin 10 -cap_margin 10
 }
 if { [worst_slack max slow] < $::env(ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100

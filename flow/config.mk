@@ -33,10 +33,12 @@ CHIP_STRAP_OFFSET_VSS = 75
 
 # placement
 PLACE_DENSITY = 0.60
-# no wire longer than this on one driver after any repair, so that a weak
-# driver never takes a long net (hold delay cells on 0.9 mm of SRAM BIST input
-# in run R2). The resizer puts the best repeater spacing at about 2 mm, so the
-# limit is kept well above the 0.5 mm that would slow the loop's long runs.
+# no wire longer than this on one driver after the placement repair, so that a
+# weak driver never takes a long net (hold delay cells on 0.9 mm of SRAM BIST
+# input in run R2). The resizer puts the best repeater spacing at about 2 mm,
+# so the limit is kept well above the 0.5 mm that would slow the loop's long
+# runs. On global routes the same repair did not end its first pass in 30
+# minutes, so later stages repair slew and capacitance only.
 MAX_WIRE_LENGTH = 800
 # buffer of each SRAM BIST input, placed at its pin
 BIST_INPUT_BUFFER = sg13g2_buf_2
