@@ -11,71 +11,74 @@ SG13G2 at 85 MHz.
 
 ![Routed layout, run R2](runs/route.png)
 
-The picture shows run R2 after detailed routing: the eight SRAMs in two rows
-with their pins facing the channel, the logic in the channel, and the BIST
-and scan buses in the column gaps.
+The picture shows run R2, the two-lane design, after detailed routing: the
+eight SRAMs in two rows with their pins facing the channel, the logic in the
+channel, and the BIST and scan buses in the column gaps.
 
 ## Targets and results
 
-Figures come from run R2 (see `runs/README.rst` and `runs/r2_first_pass.rst`),
-built by `make signoff` from commit bafd111 with `THREADS=8`. The block is
-not signed off: `signoff run` failed only the electrical check and the
-record of the main figures. A second whole run with `--record` on the same
-database wrote `runs/signoff.csv`. It listed electrical as open, from
-`signoff/pending`, and failed only on the pending row of the record, which
-had become stale and is now removed.
+The block moved from two product lanes to one after trial synthesis (run
+S1), at one beam pair per 128 cycles, and its RTL is frozen again at commit
+8c413d9 (`runs/freeze.rst`). The one-lane design has been synthesized,
+placed (run P3) and is being taken through the route stages (run R4). Until
+R4's sign-off run is recorded, the layout figures below are those of run R2,
+the two-lane design built by `make signoff` from commit bafd111, and the
+function figures are those of the one-lane RTL in CI at commit d49bd7b. The
+block is not signed off.
 
-| Target | Limit | Result (R2) | Judged by |
-|---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.364 ns | `signoff run` slack |
-| hold, func, fast and slow corners | WNS >= 0 | +0.094 ns (fast), +0.332 ns (slow) | `signoff run` slack |
-| shift mode, setup and hold | WNS >= 0 at 25 MHz | +4.254 ns, +0.094 ns | `signoff run` slack |
-| port budgets, crossings, SDC, exceptions | as the limits file | pass | `signoff run` |
-| slew and capacitance | Liberty and SDC limits | 10 slew and 4 capacitance misses, worst 1.70 ns against 0.595 ns | `signoff run` electrical, open |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.607 ns, extracted | `make check-clock` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.386 ns, extracted | `make check-clock` |
-| throughput | mean <= 66 cycles per beam pair | 64.92 | `signoff run` goals |
-| starting utilization | 52% | 52.0% | floorplan log, `make check-floorplan` |
-| outline aspect | 1.5:1 | core 1.502:1 (3628.32 um by 2415.42 um), die 1.499:1 | floorplan log, `make check-floorplan` |
-| SRAM area | >= 3,933,000 um2 | 3,933,069 um2 | `signoff run` goals |
-| cells | about 32,000 | 44,537 synthesized, 59,081 placed | `signoff run` size |
-| static IR drop, fed at the chip's straps | <= 3% per rail | 0.046% | `signoff run` ir |
-| DRC | clean | clean, main rules (extra rules left out) | `signoff run` drc |
-| LVS, antennas, routing | clean | clean | `signoff run` |
-| coverage | 90% of lines and branches | 99.7% and 96.7% | `signoff run` coverage |
-| mutants | as `signoff` requires | pass, 6 survivors analysed | `signoff run` mutants |
-| RC of estimate against extraction | within 10% per layer | within 1.0% on Metal2 to Metal5 | `make correlation` |
-| global-route setup against extracted | within 0.3 ns | 0.045 ns (flow's extraction), 0.197 ns (sign-off after the ECO) | `make correlation` |
-| scan shift through all nine chains | every chain | 9 of 9 chains pass on the final netlist | `make scan-shift` |
-| four-state simulation | no unknown control output after reset | pass (RTL), its fault cases caught | `make four-state` |
+| Target | Limit | Result | From | Judged by |
+|---|---|---|---|---|
+| throughput | mean <= 128 cycles per beam pair | 127.92 | one-lane RTL, CI | `signoff run` goals |
+| testbench | every run passes | 12 of 12 runs, 16 of 16 items | one-lane RTL, CI | `signoff run` bench |
+| coverage | 90% of lines and branches | 99.7% and 96.4% | one-lane RTL | `signoff run` coverage |
+| mutants | as `signoff` requires | pass | one-lane RTL, CI | `signoff run` mutants |
+| cells | about 32,000 | 32,238 synthesized | one-lane RTL | `runs/freeze.rst` |
+| die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | one-lane floorplan | floorplan log, `signoff run` goals |
+| starting utilization | 52% | 52.0% | one-lane floorplan | `make check-floorplan` |
+| outline aspect | 1.5:1 | core 1.498:1 | one-lane floorplan | `make check-floorplan` |
+| setup after placement, slow | within 5% of the period | +0.328 ns | P3, one lane | `reports/place.rpt` |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.364 ns | R2, two lanes | `signoff run` slack |
+| hold, func, fast and slow corners | WNS >= 0 | +0.094 ns (fast), +0.332 ns (slow) | R2, two lanes | `signoff run` slack |
+| slew and capacitance | Liberty and SDC limits | 10 slew and 4 capacitance misses | R2, two lanes | `signoff run` electrical, open |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.607 ns, extracted | R2, two lanes | `make check-clock` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.386 ns, extracted | R2, two lanes | `make check-clock` |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.046% | R2, two lanes | `signoff run` ir |
+| DRC, LVS, antennas | clean | clean, main DRC rules | R2, two lanes | `signoff run` |
+| RC of estimate against extraction | within 10% per layer | within 1.0% on Metal2 to Metal5 | R2, two lanes | `make correlation` |
+| global-route setup against extracted | within 0.3 ns | 0.197 ns against sign-off after the ECO | R2, two lanes | `make correlation` |
+| scan shift through all nine chains | every chain | 9 of 9 | R2, two lanes | `make scan-shift` |
+| four-state simulation | no unknown control output after reset | pass | one-lane RTL, CI | `make four-state` |
 
 ## Status
 
-RTL freeze is declared at commit eeb4319. The frozen cell area, die and core
-are in `runs/freeze.rst`. Later changes of RTL are made as ECOs.
+Closed: the trial netlist; the second review's cases (design review rows 10
+to 14); the first full pass of the two-lane design (run R2); the move to one
+lane with its 128-cycle beam window, write-back registers and forward select,
+the testbench sections of the one-lane review (rows 15 to 19), the new RTL
+freeze, the hand-off view scripts with their load-back check, and the
+integration notes.
 
-Closed: the trial netlist; the cases of the second review of the plan
-(design review cases 10 to 14 in `doc/design_review.rst`); the first full
-pass (run R2): scan chains, clock tree, routing, GDS and a whole
-`signoff run` in both modes at the slow, typical and fast corners, the
-project's own checks, coverage in CI and the RTL freeze.
-
-Open, listed in `signoff/pending`: the electrical check. R2 failed it on
-10 slew and 4 capacitance misses. The ECO stage was improved after R2 (commit 375157e) and left 4
-slew misses and 1 capacitance miss on R2's routed database (run R3, slack
-and electrical only). The rest need a buffer beside the SRAM pin, placed
-with the extracted load in view. `signoff/pending` also notes that the
-locked cell limit (64,000) differs from the requirements' estimate of about
-32,000 instances. No check fails on it.
+Open: closure of the one-lane design (run R4 in progress), with the
+electrical check (R2's misses, listed in `signoff/pending`), the clock
+insertion delay (3.08 ns at the clock-tree stage of R4 against 2.7 ns), the
+plan's unit positions (left out, see below), the DRC run with the kit's
+extra rules, and a clean-checkout `make signoff` of the one-lane design.
 
 ## Known weaknesses
 
-- Slew and capacitance: R2 has 10 slew misses (worst 1.70 ns against
-  0.595 ns at `u_group0.u_sram_power.u_macro/A_BIST_ADDR[4]`) and 4
-  capacitance misses (read-data flip-flops at 0.31 pF against 0.30 pF). R3
-  leaves three BIST data inputs driven by hold delay cells over long wires,
-  one `A_BIST_MEN` on an `sg13g2_buf_16`, and one SRAM data output at
-  0.07 pF against 0.06 pF.
+- The plan's unit positions are not met. Scaling or moving the ingress,
+  cell table and aligner to the west end and the drain and FIFO to the east
+  end (run P3) doubled or tripled the global-route wirelength and left
+  tens of thousands of overflows, so the units are placed freely, and the
+  cell table, drain and FIFO sit near the middle of the channel. The
+  bank-group registers are placed at their SRAM pins.
+- `clk_core` insertion delay reached 3.077 ns at the latest sink in the
+  clock-tree stage of R4, against 2.7 ns. The latest branches are group 3's
+  write-back register, whose clock gate drives registers at the pins of
+  both SRAM rows, and the BIST read-data registers. Gate taps at deeper tree
+  levels (levels 2 and 3, on placement E9) gave 3.012 and 3.039 ns.
+- The wire-length limit of repair applies at placement only; on global
+  routes it did not end in 30 minutes.
 - The kit's extra DRC rules were left out (`[decks] extra_rules = false`),
   as a release run leaves them out above 10,000 cells. Density was not
   checked and the block has no metal fill.
@@ -83,30 +86,17 @@ locked cell limit (64,000) differs from the requirements' estimate of about
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
 - The per-layer RC of the estimate is fitted to this block's own extraction
-  of run R1 and held on R2; it is not an independent calibration.
-  TopMetal1 carries the clock trunk but only two signal nets and is not
-  fitted.
-- The stage margins come from one run (R2) and are measured against
-  sign-off after the ECO, which recovered 0.11 ns of setup.
-- `clk_core` insertion delay is 2.607 ns against 2.7 ns. The worst sinks
-  sit behind clock gates whose registers are spread far from their SRAM or
-  lane, as the placer puts ingress registers 640 to 1,900 um from the west
-  edge (plan: 200 um) and some read-data registers far from their SRAM.
-- Equivalence (`signoff run` equiv) rests on random simulation for 299 of
-  19,816 compare points, and compares with `scan_en` low only.
-- Mutants left alive: an inverted SRAM clock (unobservable in zero-delay
-  simulation, caught by timing), the FIFO's read-pointer synchronizer left
-  unreset (now masked by the lost-stack fix), two counter clock-gate reset
-  mutants, a drain state bit stuck at 0 in a compare that only an unused
-  state reaches, and a late drain request. Each was analysed as
-  unobservable at the ports with legal inputs.
-- Every beam interval in a burst is 65 cycles. The plan's 64-cycle case
-  was not built.
-- The synthesized cell count (44,537) lies above the requirements' estimate
-  of about 32,000, while the cell area (0.62 mm2) lies within the plan. One
-  lane would give 31,758 cells but misses the throughput goal (run S1).
-- The timing views (`make views`) are written one corner a session but were
-  not read back by a chip-level run, and are not committed.
+  of run R1 and was held on R2; it is not an independent calibration, and
+  it was not fitted again on the one-lane layout. TopMetal1 is not fitted.
+- The stage margins were set from run R2.
+- Equivalence (`signoff run` equiv) rested on random simulation for part of
+  the compare points in R2.
+- Mutants left alive are analysed as unobservable at the ports with legal
+  inputs; the arguments are in the design review's records and in this
+  list's history (FIFO reset flags, counter clock-gate resets, the drain's
+  request while busy, the redundant closing bypass of the cell table).
+- The views were loaded back in OpenROAD on R2's database only
+  (`runs/views.rst`); no chip-level run has used them.
 
 ## Use
 
@@ -119,6 +109,8 @@ locked cell limit (64,000) differs from the requirements' estimate of about
     make check-clock # insertion delay, skew and clock fanout of CLOCK_DB
     make scan-shift  # scan shift through all nine chains of SCAN_DESIGN
     make correlation # estimate against extraction, and stage margins against sign-off
+    make views       # hand-off views of the final database into build/ebla_dds/views
+    make check-views # the views loaded back, port timing against sign-off's
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so
 runs repeat exactly. A stage reruns when the content of its inputs or
@@ -126,8 +118,9 @@ settings changes. `build/` may be a link to a cache folder. The stages are
 kit set-up, synthesis, floorplan, scan replacement, power grid, global and
 detailed placement, scan stitching, clock tree, global route, detailed
 route, timing ECO on the routed database, final database and GDS, and the
-timing views (LEF, Liberty and SPEF for each corner, written one corner a
-session).
+hand-off views (GDS, LEF abstract, Liberty at each corner written one
+corner a session, netlists with and without physical cells, SPEF at each
+corner, and the SDC of each mode).
 
 ## Tools
 
