@@ -125,7 +125,11 @@ set hold [expr { min([worst_slack min fast], [worst_slack min slow]) }]
 if { $setup < $::env(GRT_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 }
+# Hold is repaired on placement parasitics. On global routes every delay cell
+# rerouted its nets through the congested maze, and 1,492 endpoints had not
+# ended their first pass after 25 minutes. The routes are made again below.
 if { $hold < $::env(GRT_HOLD_MARGIN) } {
+  estimate_parasitics -placement
   unset_dont_use $::kit_cells_hold
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
   set_dont_use $::kit_cells_hold
