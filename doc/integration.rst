@@ -228,7 +228,8 @@ the layout, so only the final netlist carries the chains. ``scan_en`` and
 runs at 25 MHz on both clocks. ``scan_en`` also opens every clock gate, and
 ``scan_mode`` bypasses the reset synchronizers, so both resets must be held
 high during shift. The chain order is in
-``build/ebla_dds/reports/scan_chains.txt``.
+``build/ebla_dds/reports/scan_chains.txt``, and the lengths below are those
+of run R4.
 
 .. list-table::
    :header-rows: 1
@@ -242,47 +243,47 @@ high during shift. The chain order is in
      - ``clk_core``
      - ``scan_si[0]``
      - ``scan_so[0]``
-     -
+     - 631
    * - 1
      - ``clk_core``
      - ``scan_si[1]``
      - ``scan_so[1]``
-     -
+     - 631
    * - 2
      - ``clk_core``
      - ``scan_si[2]``
      - ``scan_so[2]``
-     -
+     - 632
    * - 3
      - ``clk_core``
      - ``scan_si[3]``
      - ``scan_so[3]``
-     -
+     - 631
    * - 4
      - ``clk_core``
      - ``scan_si[4]``
      - ``scan_so[4]``
-     -
+     - 631
    * - 5
      - ``clk_core``
      - ``scan_si[5]``
      - ``scan_so[5]``
-     -
+     - 632
    * - 6
      - ``clk_core``
      - ``scan_si[6]``
      - ``scan_so[6]``
-     -
+     - 631
    * - 7
      - ``clk_core``
      - ``scan_si[7]``
      - ``scan_so[7]``
-     -
+     - 632
    * - 8
      - ``clk_out``
      - ``scan_si[8]``
      - ``scan_so[8]``
-     -
+     - 186
 
 Supply
 ------
