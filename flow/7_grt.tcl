@@ -127,7 +127,9 @@ if { $setup < $::env(GRT_SETUP_MARGIN) } {
 }
 # Hold is repaired on placement parasitics. On global routes every delay cell
 # rerouted its nets through the congested maze, and 1,492 endpoints had not
-# ended their first pass after 25 minutes. The routes are made again below.
+# ended their first pass after 25 minutes. The router is put in incremental
+# mode first, so that it takes the new nets and routes them at its end.
+global_route -start_incremental
 if { $hold < $::env(GRT_HOLD_MARGIN) } {
   estimate_parasitics -placement
   unset_dont_use $::kit_cells_hold
@@ -138,7 +140,6 @@ if { $hold < $::env(GRT_HOLD_MARGIN) } {
   # over 30 minutes without ending its first pass.
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
 }
-global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt -verbose
