@@ -3,7 +3,10 @@ source flow/extract.tcl
 
 # Extraction drops the router's patches from the database, so it runs in a
 # session of its own and the ECO reads its SPEF.
-read_db $build/8_drt.odb
+if { ![info exists ::env(ECO_INPUT)] } {
+  set ::env(ECO_INPUT) 8_drt
+}
+read_db $build/$::env(ECO_INPUT).odb
 foreach corner $::env(CORNERS) {
-  extract_corner $corner $build/8_drt_$corner.spef
+  extract_corner $corner $build/$::env(ECO_INPUT)_$corner.spef
 }
