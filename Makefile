@@ -158,13 +158,9 @@ $(BUILD_DIR)/7_grt.odb: $(STAMPS)/grt | $(BUILD_DIR)/6_cts.odb
 $(BUILD_DIR)/8_drt.odb: $(STAMPS)/drt | $(BUILD_DIR)/7_grt.odb
 	$(OPENROAD) flow/8_drt.tcl 2>&1 | tee $(LOGS)/8_drt.log
 
-# Two rounds, each on the extraction of the round before, since the reroute
-# of the first round's changes costs slack again (run R4).
 $(BUILD_DIR)/8_eco.odb: $(STAMPS)/eco | $(BUILD_DIR)/8_drt.odb
-	ECO_INPUT=8_drt $(OPENROAD) flow/8_eco_extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
-	ECO_INPUT=8_drt ECO_OUTPUT=8_eco_1 $(OPENROAD) flow/8_eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
-	ECO_INPUT=8_eco_1 $(OPENROAD) flow/8_eco_extract.tcl 2>&1 | tee $(LOGS)/8_eco_2_extract.log
-	ECO_INPUT=8_eco_1 ECO_OUTPUT=8_eco $(OPENROAD) flow/8_eco.tcl 2>&1 | tee $(LOGS)/8_eco_2.log
+	$(OPENROAD) flow/8_eco_extract.tcl 2>&1 | tee $(LOGS)/8_eco_extract.log
+	$(OPENROAD) flow/8_eco.tcl 2>&1 | tee $(LOGS)/8_eco.log
 
 $(BUILD_DIR)/9_final.odb: $(STAMPS)/final | $(BUILD_DIR)/8_eco.odb
 	$(OPENROAD) flow/9_final.tcl 2>&1 | tee $(LOGS)/9_final.log

@@ -9,15 +9,7 @@ foreach {name value} {
 source flow/common.tcl
 source flow/timing_report.tcl
 
-foreach {name value} {
-  ECO_INPUT 8_drt
-  ECO_OUTPUT 8_eco
-} {
-  if { ![info exists ::env($name)] } {
-    set ::env($name) $value
-  }
-}
-read_db $build/$::env(ECO_INPUT).odb
+read_db $build/8_drt.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -126,7 +118,7 @@ proc settle_changes { before masters } {
 
 # extracted parasitics
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/$::env(ECO_INPUT)_$corner.spef
+  read_spef -corner $corner $build/8_drt_$corner.spef
 }
 stage_slack "routed, extracted"
 set setup [worst_slack max slow]
@@ -135,7 +127,7 @@ set electrical [electrical_violations]
 utl::info FLW 89 "$electrical slew and capacitance violations on the extracted database"
 if { $setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $electrical == 0 } {
   utl::info FLW 84 "no timing ECO needed"
-  file copy -force $build/$::env(ECO_INPUT).odb $build/$::env(ECO_OUTPUT).odb
+  file copy -force $build/8_drt.odb $build/8_eco.odb
   exit
 }
 
@@ -198,7 +190,7 @@ utl::info FLW 85 "$ripped nets rerouted after the repair"
 filler_placement $::kit_cells_fill
 check_placement -verbose
 connect_supplies
-detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
 # antennas on the rerouted nets
 foreach lib [[ord::get_db] getLibs] {
@@ -208,7 +200,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-check_antennas -report_file $build/reports/$::env(ECO_OUTPUT)_antenna.rpt
+check_antennas -report_file $build/reports/8_eco_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
 set round 0
 while { $antenna_nets > 0 && $round < $::env(ANTENNA_ITERATIONS) } {
@@ -219,15 +211,15 @@ while { $antenna_nets > 0 && $round < $::env(ANTENNA_ITERATIONS) } {
   filler_placement $::kit_cells_fill
   check_placement -verbose
   connect_supplies
-  detailed_route -output_drc $build/reports/$::env(ECO_OUTPUT)_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  check_antennas -report_file $build/reports/$::env(ECO_OUTPUT)_antenna.rpt
+  detailed_route -output_drc $build/reports/8_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  check_antennas -report_file $build/reports/8_eco_antenna.rpt
   set antenna_nets [ant::antenna_violation_count]
 }
 
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 87 "$violations router violations, $antenna_nets nets breaking the antenna rule after the ECO"
 if { $violations > 0 || $antenna_nets > 0 } {
-  write_db $build/$::env(ECO_OUTPUT)_failed.odb
-  utl::error FLW 88 "the ECO left $violations violations and $antenna_nets antenna nets, see $build/$::env(ECO_OUTPUT)_failed.odb"
+  write_db $build/8_eco_failed.odb
+  utl::error FLW 88 "the ECO left $violations violations and $antenna_nets antenna nets, see $build/8_eco_failed.odb"
 }
-write_db $build/$::env(ECO_OUTPUT).odb
+write_db $build/8_eco.odb

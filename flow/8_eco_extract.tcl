@@ -3,10 +3,7 @@ source flow/extract.tcl
 
 # Extraction drops the router's patches from the database, so it runs in a
 # session of its own and the ECO reads its SPEF.
-if { ![info exists ::env(ECO_INPUT)] } {
-  set ::env(ECO_INPUT) 8_drt
-}
-read_db $build/$::env(ECO_INPUT).odb
+read_db $build/8_drt.odb
 foreach corner $::env(CORNERS) {
-  extract_corner $corner $build/$::env(ECO_INPUT)_$corner.spef
+  extract_corner $corner $build/8_drt_$corner.spef
 }
