@@ -3,7 +3,7 @@ Run R4: the one-lane design to GDS
 
 The frozen one-lane RTL (commit 8c413d9) was taken from synthesis to GDS
 and the hand-off views with ``make views THREADS=8`` in the working
-checkout, with the flow at commits af95938 to 6f1c1c3 as the stages below
+checkout, with the flow at commits af95938 to 1dc9d6f as the stages below
 were mended, each stage restarted from the database of the stage before.
 The placement is P3's E11.
 
@@ -57,3 +57,69 @@ Three attempts at the global-route stage failed before the fourth passed.
 The one setup miss at global route is ``u_group3.forward_select`` to
 ``u_lane.saturated[2]``, the middle stage through group 3's forward select,
 which drives the select of 128 bits.
+
+Detailed route, ECO and final
+-----------------------------
+
+Detailed routing took 2,130 s and ended with no violation, after two
+antenna rounds (79 nets, then 5). The ECO read its own extraction of the
+routed database::
+
+  [INFO FLW-0070] routed, extracted: setup wns -2.099 tns -83.603 at slow, hold wns 0.046 at fast and 0.199 at slow
+  [INFO FLW-0089] 37 slew and capacitance violations on the extracted database
+
+Every setup miss ran from a bank group's ``forward_select`` register, which
+selects 128 bits at once, through the middle stage into the lane's
+``result_data`` and ``saturated`` registers. The ECO stepped up 12 drivers,
+mended the slew and capacitance misses, added 77 hold buffers and resized 76
+cells, which gave +0.203 ns on the extracted parasitics before the reroute.
+Rerouting the 431 changed nets cost that gain again::
+
+  [INFO FLW-0070] final, extracted: setup wns -0.194 tns -2.208 at slow, hold wns 0.096 at fast and 0.304 at slow
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS at slow (ns)
+     - Hold WNS at fast (ns)
+   * - global route, estimate
+     - -0.244 / -0.244
+     - +0.047
+   * - routed, flow's extraction
+     - -2.099 / -83.603
+     - +0.046
+   * - after the ECO, flow's extraction
+     - -0.194 / -2.208
+     - +0.096
+
+The global-route figure lies 1.855 ns from the extracted one, far outside
+the 0.3 ns that the flow deliverables allow, while R2 had been within
+0.045 ns. The cause was not found in the time at hand. The misses sit on the
+high-fanout select of the forward select, whose buffer trees the detailed
+router and the antenna rounds lengthen.
+
+A second ECO round on the first round's routed database was tried and
+stopped at once::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place21981/X' and net 'net21980' at grid (3272400, 1198800): found route to 1 pins,
+
+The flow keeps one round. The fix at the cause is in the RTL: a copy of each
+group's ``forward_select`` register for each 32-bit word, which cuts its
+fan-out from 128 to 32. That is a change after the freeze and would go in
+as an ECO patch; it was not made.
+
+Clock
+-----
+
+``make check-clock`` on the final database with the slow extraction::
+
+  insertion delay   2.979 ns  limit 2.700  u_group3.held_address[5]$_DFF_PN0_/CLK
+  earliest          2.495 ns          u_drain.queue[3]$_DFFE_PN0P_/CLK
+  mean              2.723 ns
+  skew              0.484 ns  limit 0.600
+  widest clock net      8 pins  limit 8
+
+The latest sinks are group 3's write-back register, whose single clock gate
+drives registers at the pins of both SRAM rows of its column, 1.1 mm apart.
+Skew passes with 0.116 ns to spare, short of the 0.15 ns aimed at.
