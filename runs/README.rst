@@ -119,3 +119,13 @@ the placed design area, SRAMs included.
      - not routed
      - 4,635,011
      - ``p3_placement.rst``
+   * - R4
+     - RTL 8c413d9, flow 1dc9d6f
+     - GDS, views, whole ``signoff run``
+     - -0.194 (flow's extraction)
+     - -2.208
+     - +0.096
+     - 0
+     - 0
+     - 4,771,801
+     - ``r4_one_lane.rst``
