@@ -9,60 +9,58 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R2](runs/route.png)
+![Routed layout, run R4](runs/route.png)
 
-The picture shows run R2, the two-lane design, after detailed routing: the
-eight SRAMs in two rows with their pins facing the channel, the logic in the
-channel, and the BIST and scan buses in the column gaps.
+The picture shows run R4 after the ECO: the eight SRAMs in two rows with
+their pins facing the channel, the logic in the channel, and the BIST and
+scan buses in the column gaps.
 
 ## Targets and results
 
 The block moved from two product lanes to one after trial synthesis (run
 S1), at one beam pair per 128 cycles, and its RTL is frozen again at commit
-8c413d9 (`runs/freeze.rst`). The one-lane design has been synthesized,
-placed (run P3) and is being taken through the route stages (run R4). Until
-R4's sign-off run is recorded, the layout figures below are those of run R2,
-the two-lane design built by `make signoff` from commit bafd111, and the
-function figures are those of the one-lane RTL in CI at commit d49bd7b. The
-block is not signed off.
+8c413d9 (`runs/freeze.rst`). The figures below come from run R4
+(`runs/r4_one_lane.rst`): the frozen RTL built to GDS and views by
+`make views THREADS=8` with the flow at commit 1dc9d6f, and a whole
+`signoff run --record` on that database, unless the row names another
+source. The block is not signed off: `signoff run` fails on setup slack and
+lists the electrical check as open.
 
-| Target | Limit | Result | From | Judged by |
-|---|---|---|---|---|
-| throughput | mean <= 128 cycles per beam pair | 127.92 | one-lane RTL, CI | `signoff run` goals |
-| testbench | every run passes | 12 of 12 runs, 16 of 16 items | one-lane RTL, CI | `signoff run` bench |
-| coverage | 90% of lines and branches | 99.7% and 96.4% | one-lane RTL | `signoff run` coverage |
-| mutants | as `signoff` requires | pass | one-lane RTL, CI | `signoff run` mutants |
-| cells | about 32,000 | 32,238 synthesized | one-lane RTL | `runs/freeze.rst` |
-| die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | one-lane floorplan | floorplan log, `signoff run` goals |
-| starting utilization | 52% | 52.0% | one-lane floorplan | `make check-floorplan` |
-| outline aspect | 1.5:1 | core 1.498:1 | one-lane floorplan | `make check-floorplan` |
-| setup after placement, slow | within 5% of the period | +0.328 ns | P3, one lane | `reports/place.rpt` |
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.364 ns | R2, two lanes | `signoff run` slack |
-| hold, func, fast and slow corners | WNS >= 0 | +0.094 ns (fast), +0.332 ns (slow) | R2, two lanes | `signoff run` slack |
-| slew and capacitance | Liberty and SDC limits | 10 slew and 4 capacitance misses | R2, two lanes | `signoff run` electrical, open |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.607 ns, extracted | R2, two lanes | `make check-clock` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.386 ns, extracted | R2, two lanes | `make check-clock` |
-| static IR drop, fed at the chip's straps | <= 3% per rail | 0.046% | R2, two lanes | `signoff run` ir |
-| DRC, LVS, antennas | clean | clean, main DRC rules | R2, two lanes | `signoff run` |
-| RC of estimate against extraction | within 10% per layer | within 1.0% on Metal2 to Metal5 | R2, two lanes | `make correlation` |
-| global-route setup against extracted | within 0.3 ns | 0.197 ns against sign-off after the ECO | R2, two lanes | `make correlation` |
-| scan shift through all nine chains | every chain | 9 of 9 | R2, two lanes | `make scan-shift` |
-| four-state simulation | no unknown control output after reset | pass | one-lane RTL, CI | `make four-state` |
+| Target | Limit | Result | Judged by |
+|---|---|---|---|
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | -0.194 ns, 17 endpoints, TNS -2.208 ns | `signoff run` slack, fails |
+| hold, func, fast and slow corners | WNS >= 0 | pass | `signoff run` slack |
+| shift mode, setup and hold | WNS >= 0 at 25 MHz | pass | `signoff run` slack |
+| slew and capacitance | Liberty and SDC limits | 12 slew and 8 capacitance misses at slow, 2 capacitance misses at typical | `signoff run` electrical, open |
+| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass | `signoff run` |
+| throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.979 ns, extracted | `make check-clock`, fails |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.484 ns, extracted | `make check-clock` |
+| cells | about 32,000 | 32,238 synthesized | `runs/freeze.rst`, `signoff run` size |
+| die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
+| starting utilization | 52% | 52.0% | `make check-floorplan` |
+| outline aspect | 1.5:1 | core 1.498:1 | `make check-floorplan` |
+| scan shift through all nine chains | every chain | 9 of 9 on the final netlist | `make scan-shift` |
+| four-state simulation | no unknown control output after reset | pass | `make four-state` |
+| coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage (CI) |
+| mutants | as `signoff` requires | pass | `signoff run` mutants (CI) |
 
 ## Status
 
 Closed: the trial netlist; the second review's cases (design review rows 10
 to 14); the first full pass of the two-lane design (run R2); the move to one
-lane with its 128-cycle beam window, write-back registers and forward select,
-the testbench sections of the one-lane review (rows 15 to 19), the new RTL
-freeze, the hand-off view scripts with their load-back check, and the
+lane with its 128-cycle beam window, write-back registers and forward select;
+the testbench sections of the one-lane review (rows 15 to 19); the new RTL
+freeze; the one-lane floorplan, placement (run P3) and route to GDS (run
+R4); the hand-off view scripts with their load-back check; and the
 integration notes.
 
-Open: closure of the one-lane design (run R4 in progress), with the
-electrical check (R2's misses, listed in `signoff/pending`), the clock
-insertion delay (3.08 ns at the clock-tree stage of R4 against 2.7 ns), the
-plan's unit positions (left out, see below), the DRC run with the kit's
-extra rules, and a clean-checkout `make signoff` of the one-lane design.
+Open, each listed in `signoff/pending` with its figure: setup slack
+(-0.194 ns on the forward select's fan-out), the electrical check, and the
+clock insertion delay (2.979 ns). Also open: the plan's unit positions (left
+out, see below), the DRC run with the kit's extra rules, a clean-checkout
+`make signoff` of the one-lane design, and the correlation and stage-margin
+records of the signed-off run (`runs/correlation.rst` holds R4's).
 
 ## Known weaknesses
 
@@ -72,13 +70,24 @@ extra rules, and a clean-checkout `make signoff` of the one-lane design.
   tens of thousands of overflows, so the units are placed freely, and the
   cell table, drain and FIFO sit near the middle of the channel. The
   bank-group registers are placed at their SRAM pins.
-- `clk_core` insertion delay reached 3.077 ns at the latest sink in the
-  clock-tree stage of R4, against 2.7 ns. The latest branches are group 3's
-  write-back register, whose clock gate drives registers at the pins of
-  both SRAM rows, and the BIST read-data registers. Gate taps at deeper tree
-  levels (levels 2 and 3, on placement E9) gave 3.012 and 3.039 ns.
-- The wire-length limit of repair applies at placement only; on global
-  routes it did not end in 30 minutes.
+- `clk_core` insertion delay is 2.979 ns extracted in R4, against 2.7 ns.
+  The latest branch is group 3's write-back register, whose clock gate
+  drives registers at the pins of both SRAM rows. Gate taps at deeper tree
+  levels (levels 2 and 3, on placement E9) gave 3.012 and 3.039 ns before
+  extraction.
+- Setup misses by 0.194 ns on 17 paths from a bank group's forward select
+  register, which drives 128 mux selects, into the lane. The ECO mended it
+  on its extraction and lost it in the reroute; a second ECO round stopped
+  with RSZ-0074. A copy of the register per 32-bit word would cut the
+  fan-out, as an RTL change after the freeze.
+- The global-route setup figure (-0.244 ns) lay 1.855 ns from the routed
+  extraction (-2.099 ns) in R4, against 0.045 ns in R2. The cause was not
+  found.
+- The hold delay cells that the global-route stage adds on placement
+  parasitics (the repair on global-route parasitics did not end in 25
+  minutes) left capacitance misses on routed nets. The wire-length limit of
+  repair applies at placement only; on global routes it did not end in 30
+  minutes.
 - The kit's extra DRC rules were left out (`[decks] extra_rules = false`),
   as a release run leaves them out above 10,000 cells. Density was not
   checked and the block has no metal fill.
