@@ -7,7 +7,9 @@ against its north and south edges, with the logic in the channel between
 them. The chip carries one instance. The block routes on Metal1 to TopMetal1 and takes
 its supply from the chip's power grid on TopMetal2. What is seen at the ports
 is specified in the Ebla-DDS interface document, and the floorplan and clock
-tree in the Ebla-DDS specification.
+tree in the Ebla-DDS specification. The block is not yet signed off. The
+figures of layout, clock and power below come from run R4, the best routed
+database, whose open items are listed in the run records.
 
 Outline and pins
 ----------------
@@ -81,25 +83,25 @@ on-chip variation.
 
    * - Figure
      - Limit
-     - Signed-off run
+     - Run R4
    * - ``clk_core`` insertion delay, slow corner
      - 2.7 ns
-     -
+     - 2.979 ns (over the limit)
    * - ``clk_core`` skew over every register and the 16 SRAM clock pins, slow corner
      - 0.6 ns
-     -
+     - 0.484 ns
    * - ``clk_core`` mean arrival at the registers, slow corner
      -
-     -
+     - 2.593 ns
    * - ``clk_core`` mean arrival at the registers, fast corner
      -
-     -
+     - 1.161 ns
    * - ``clk_out`` mean arrival at the registers, slow corner
      -
-     -
+     - 1.014 ns
    * - ``clk_out`` mean arrival at the registers, fast corner
      -
-     -
+     - 0.450 ns
 
 The budgets are the delay outside the block in ``func``. In ``shift`` every
 port has 16.0 ns both ways, and the minimum delay of every port is 0.0 ns in
@@ -331,16 +333,16 @@ figure.
 
    * - Figure
      - Limit
-     - Signed-off run
+     - Run R4
    * - static IR drop on ``VDD``, fed at the crossings
      - 3%
-     -
+     - 0.043% (0.51 mV)
    * - static IR drop on ``VSS``, fed at the crossings
      - 3%
-     -
+     - 0.028% (0.34 mV)
    * - power at 85 MHz on the testbench's sustained workload, typical corner
      -
-     -
+     - 37.95 mW
 
 Chip layout over the block
 --------------------------

@@ -123,3 +123,63 @@ Clock
 The latest sinks are group 3's write-back register, whose single clock gate
 drives registers at the pins of both SRAM rows of its column, 1.1 mm apart.
 Skew passes with 0.116 ns to spare, short of the 0.15 ns aimed at.
+
+Sign-off
+--------
+
+``signoff run signoff/ebla_dds.toml -j 6 --record`` on R4's final database,
+in a clone of commit 1dc9d6f with the feed points generated again for the
+one-lane die (41 minutes)::
+
+  SIGNOFF FAIL ebla_dds (not signed off): 24 passed; failed: routing, drc, slack; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - fail: setup -0.194 ns at slow in ``func``, 17 of 12,333 endpoints, 2.208 ns in all, from ``u_group2.forward_select``; hold +0.100 ns at fast and +0.304 ns at slow; ``shift`` setup +0.962 ns, hold +0.100 ns; typical and fast setup +1.134 and +1.561 ns
+   * - electrical
+     - open: 12 slew pins at slow in each mode (worst ``_43444_/C`` 2.657 ns against 2.507 ns), 8 capacitance pins at slow and 2 at typical (worst ``hold26898/X`` 352 fF against 300 fF)
+   * - drc
+     - fail: 3 M5.b and 3 M5.e Metal5 spacing errors near (1891, 1279) and (1837, 1401) um, between ``_19992_`` and the clock net ``clock_gate_group_0_2_net``; main rules only
+   * - routing
+     - fail: the same 6 Metal5 spacing violations in the router's check
+   * - lvs, antenna, grid, ir, power, placement, macros
+     - pass: static IR drop 0.043% (0.51 mV), fed at 2,256 VDD and 2,280 VSS crossings; power 37.95 mW on the workload run
+   * - clocks, crossings, sdc, constrained, exceptions, corners, parasitics
+     - pass: port-register skew 0.160 ns; mean ``clk_core`` arrival 2.593 ns at slow and 1.161 ns at fast
+   * - design, bench, coverage, mutants, equiv, gatesim, rtl, structure, size
+     - pass: beam_cycles 127.92, lines 99.7%, branches 96.4%, mutants 90%
+   * - goals
+     - pass: die 8,612,276 um2, SRAM area 3,933,069 um2, beam_cycles 127.92
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R4's final database
+   * - ``make check-clock`` (slow extraction)
+     - fail: insertion delay 2.979 ns against 2.7 ns; skew 0.484 ns passes
+   * - ``make scan-shift``
+     - pass: 9 of 9 chains shifted through the final netlist (272 s)
+   * - ``make four-state``
+     - pass
+   * - ``make check-floorplan``
+     - pass: starting utilization 0.5200, die aspect 1.4948, columns 0 to 3
+   * - ``make check-power-sources``
+     - pass after the feed points were generated again for the one-lane die
+   * - ``make correlation``
+     - fail: Metal3 and TopMetal1 capacitance (``runs/correlation.rst``); stage margins fail at placement and the clock tree
+   * - ``make check-views``
+     - pass (``runs/views.rst``)
+
+The build folder of the clone had its placement stages rebuilt by mistake
+while the sign-off run read its final database: a check started with
+``THREADS=4`` changed the stamps and began a new placement, and was stopped.
+Sign-off reads the final database, GDS and netlist, which were not touched,
+and the own checks ran on the working checkout's build.

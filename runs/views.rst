@@ -1,5 +1,47 @@
-Hand-off views on R2's routed database
-======================================
+Hand-off views
+==============
+
+The views were first built and read back on R2's database, as below, and
+then built by ``make views`` from run R4's final database and read back by
+``make check-views VIEWS_SIGNOFF=build/signoff/ebla_dds`` against R4's whole
+sign-off run. R4 is not signed off (setup, DRC and routing fail, electrical
+is open), so these are the views of the best routed database, not of a
+signed-off one.
+
+On run R4
+---------
+
+The check passed. The GDS and the three SPEF files equal the final stage's
+files. ``ebla_dds.v`` holds 48,751 instances and no physical-only cell, and
+``ebla_dds_physical.v`` 328,127, the difference being 544
+``sg13g2_antennanp``, 16,401 ``sg13g2_fill_1``, 16,074 ``sg13g2_fill_2``,
+13,110 ``sg13g2_fill_4`` and 233,247 ``sg13g2_fill_8``. The abstract blocks
+Metal1 to TopMetal1 and holds no shape on TopMetal2. Every one of the 511
+port bits is in the LEF and in each Liberty file with the same direction.
+
+Port timing, in ns, with the Liberty's figure moved to sign-off's mean clock
+arrival (2.593 ns for ``clk_core`` and 1.014 ns for ``clk_out`` at slow,
+1.161 ns for ``clk_core`` at fast)::
+
+  port group      check  corner clock       at pin  arrival  Liberty sign-off     diff     ports
+  s_axis_tdata    setup  slow   clk_core     7.484    2.593    4.891    4.593   +0.298     96/96
+  s_axis_tdata    hold   fast   clk_core    -0.826    1.161    0.335    0.171   +0.163     96/96
+  s_axis_tuser    setup  slow   clk_core     3.774    2.593    1.181    0.704   +0.477     20/20
+  s_axis_tvalid   setup  slow   clk_core     3.212    2.593    0.619    0.124   +0.495       1/1
+  s_axis_tlast    setup  slow   clk_core     5.648    2.593    3.055    2.614   +0.441       1/1
+  bist inputs     setup  slow   clk_core     3.361    2.593    0.768    0.060   +0.707   153/153
+  bist inputs     hold   fast   clk_core    -0.807    1.161    0.353    0.205   +0.148   151/153
+  m_axis_tready   setup  slow   clk_out      7.165    1.014    6.151    5.888   +0.263       1/1
+  s_axis_tready   setup  slow   clk_core    -1.130    2.593    1.463    1.240   +0.223       1/1
+  bist_dout       setup  slow   clk_core    -1.983    2.593    0.611    0.345   +0.265     64/64
+  m_axis_tdata    setup  slow   clk_out      7.965    1.014    8.979    8.740   +0.239   128/128
+
+As on R2, the Liberty reads 0.15 to 0.7 ns more slack than sign-off,
+because it carries neither the 5% derates nor the port drivers. What was not
+compared on R2, below, was not compared on R4 either.
+
+On run R2
+---------
 
 The views were built by ``make views`` and read back by ``make check-views``
 on a copy of the final database of R2, the earlier two-lane run, with its GDS

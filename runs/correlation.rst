@@ -1,0 +1,98 @@
+Correlation record
+==================
+
+The flow estimates wire parasitics from a per-layer resistance and
+capacitance (``flow/kit.py``, written to ``build/ebla_dds/kit/rc.tcl``).
+The flow deliverables require that estimate to agree with extraction within
+10% per layer on routed nets over 100 um, and the global-route setup WNS to
+lie within 0.3 ns of the extracted figure. Each stage (placement, clock
+tree, global route) has a setup and a hold margin, and the slack lost from
+that stage to sign-off must stay within it. The block is not signed off, so
+the figures below are those of run R4, the one-lane design, and of run R2,
+the two-lane design, for comparison.
+
+Per-layer RC
+------------
+
+The estimate in use was fitted to the extraction of run R1's layout (two
+lanes), where the kit flow's own figures had been 1.4 to 5.8 times off in
+resistance. ``make correlation`` on R4's final database (OpenRCX with the
+kit's rules, typical corner) compared it with 12,261 routed signal nets over
+100 um::
+
+  layer            est R       ext R  R ratio       est C       ext C  C ratio  result
+  Metal2      4.3700e-04  4.3638e-04    1.001  1.1800e-04  1.1599e-04    1.017    pass
+  Metal3      4.4100e-04  4.4332e-04    0.995  1.4500e-04  1.7435e-04    0.832    FAIL
+  Metal4      4.3700e-04  4.3600e-04    1.002  1.4300e-04  1.5186e-04    0.942    pass
+  Metal5      4.4100e-04  4.4304e-04    0.995  1.8700e-04  2.0529e-04    0.911    pass
+  TopMetal1   1.0976e-05  1.0435e-05    1.052  8.2395e-05  1.2060e-04    0.683    FAIL
+
+  net totals, estimate over extraction: capacitance median 0.841, resistance median 0.997
+
+Resistance holds within 6% on every layer. Capacitance does not: the fit of
+R1 gives Metal3 17% and TopMetal1 32% too little. On R2's layout the same fit
+had held within 1% on Metal2 to Metal5, with 32% of Metal3's tracks used at
+global route. R4's one-lane crossbar fills 40% of them, so more of each
+Metal3 wire runs beside another and its coupling grows, and TopMetal1 now
+carries enough signal nets to be fitted at all. The fit of R1 therefore
+described that layout's density, not the one-lane block's.
+
+The per-layer figures that R4's extraction gives are in
+``build/ebla_dds/reports/correlation.rpt`` as ``set_layer_rc`` lines. They
+are not yet in ``flow/kit.py``: a new fit changes every stage's estimate and
+needs a new run from placement, which did not fit in the time of R4.
+
+Global route against extraction
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Global route, estimate
+     - Routed, flow's extraction
+     - Difference
+     - Limit
+   * - R2
+     - +0.167 ns
+     - +0.122 ns
+     - 0.045 ns
+     - 0.3 ns
+   * - R4
+     - -0.244 ns
+     - -2.099 ns
+     - 1.855 ns, fails
+     - 0.3 ns
+
+R4's misses at the routed stage sit on the middle stage of the accumulate
+loop, from each bank group's forward-select register through 128 mux selects
+and the crossbar into the lane. These are long Metal3 and Metal5 runs, where
+the estimate gives 17% and 9% too little capacitance.
+
+Against sign-off's figure after the ECO (-0.194 ns), the global-route
+estimate lies 0.050 ns away, which ``flow/stage_slack.py`` counts as a pass.
+That agreement comes from the ECO's repair, not from the estimate: the
+extraction of the routed database before the ECO is the figure that the
+estimate must predict, and it misses by 1.855 ns.
+
+Stage margins
+-------------
+
+The margins are those that the stages repair to: 0.3 ns of setup at
+placement, 0.2 ns of setup and 0.1 ns of hold at the clock tree, and 0.1 ns
+of setup and 0.15 ns of hold at global route. They were set from R2, whose
+losses to sign-off stayed within them. On R4 (``flow/stage_slack.py`` with
+R4's whole sign-off run)::
+
+  sign-off, extracted: setup -0.194 ns at slow, hold 0.100 ns (worse of slow and fast)
+
+  stage            setup    lost  margin    hold    lost  margin  result
+  placement        0.306   0.500   0.300  -0.461  -0.561   0.000    FAIL
+  clock tree       0.227   0.421   0.200   0.099  -0.001   0.100    FAIL
+  global route    -0.244  -0.050   0.100   0.047  -0.053   0.150    pass
+
+Placement and the clock tree lost more setup to sign-off than their
+margins, for the same reason as the correlation: the estimate's capacitance
+is short by 16% at the median net on this layout. The margins are kept until
+the estimate is fitted again; a margin set from R4's losses alone would hide
+that cause.

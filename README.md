@@ -32,7 +32,14 @@ lists the electrical check as open.
 | hold, func, fast and slow corners | WNS >= 0 | pass | `signoff run` slack |
 | shift mode, setup and hold | WNS >= 0 at 25 MHz | pass | `signoff run` slack |
 | slew and capacitance | Liberty and SDC limits | 12 slew and 8 capacitance misses at slow, 2 capacitance misses at typical | `signoff run` electrical, open |
-| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass | `signoff run` |
+| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.160 ns | `signoff run` |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.043% | `signoff run` ir |
+| DRC | clean | 6 Metal5 spacing errors beside a clock wire, main rules (extra rules left out) | `signoff run` drc, fails |
+| LVS, antennas | clean | clean | `signoff run` |
+| RC of estimate against extraction | within 10% per layer | Metal3 C 0.832, TopMetal1 C 0.683, others within 9% | `make correlation`, fails |
+| global-route setup against extracted | within 0.3 ns | 1.855 ns against the routed extraction, 0.050 ns against sign-off after the ECO | `make correlation` |
+| stage margins | loss within each stage's margin | placement and clock tree fail, global route passes | `make correlation` |
+| power | | 37.95 mW on the workload run | `signoff run` power |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
 | `clk_core` insertion delay | <= 2.7 ns at slow | 2.979 ns, extracted | `make check-clock`, fails |
 | `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.484 ns, extracted | `make check-clock` |
@@ -56,11 +63,12 @@ R4); the hand-off view scripts with their load-back check; and the
 integration notes.
 
 Open, each listed in `signoff/pending` with its figure: setup slack
-(-0.194 ns on the forward select's fan-out), the electrical check, and the
-clock insertion delay (2.979 ns). Also open: the plan's unit positions (left
-out, see below), the DRC run with the kit's extra rules, a clean-checkout
-`make signoff` of the one-lane design, and the correlation and stage-margin
-records of the signed-off run (`runs/correlation.rst` holds R4's).
+(-0.194 ns on the forward select's fan-out), the electrical check, six Metal5
+spacing errors (DRC and routing), and the clock insertion delay (2.979 ns).
+Also open: the per-layer RC fit and the stage margins, which fail on R4
+(`runs/correlation.rst`), the plan's unit positions (left out, see below),
+the DRC run with the kit's extra rules, and a clean-checkout `make signoff`
+of the one-lane design.
 
 ## Known weaknesses
 
