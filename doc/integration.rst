@@ -319,7 +319,7 @@ carries the cell rails.
 
 Positions are centres from the block's origin. A TopVia2 array must join
 each strap to every stripe of its net that it crosses. The block's static IR
-drop is signed off with its supply fed at these crossings only, so the chip's
+drop is checked with its supply fed at these crossings only, so the chip's
 straps must keep this pitch and these offsets over the whole outline.
 
 Static drops add through the levels, so the chip's IR-drop limit is shared.

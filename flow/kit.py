@@ -37,22 +37,22 @@ TIE_HI = ("sg13g2_tiehi", "L_HI")
 TIE_LO = ("sg13g2_tielo", "L_LO")
 
 # layer, resistance (kohm/um), capacitance (pF/um), source
-# Metal2 to Metal5 are fitted to the extraction of this block's routed signal
-# nets over 100 um (run R1, flow/correlation.py). The kit flow's figures gave
-# 1.4 to 5.8 times the resistance and half of Metal5's capacitance, so long
-# Metal5 nets came out of global routing up to 1 ns optimistic.
+# Metal2 to TopMetal1 are fitted to the extraction of this block's routed
+# signal nets over 100 um (flow/correlation.py). The kit flow's figures gave
+# 1.4 to 5.8 times the resistance and half of Metal5's capacitance. The first
+# fit, from the two-lane layout of run R1, gave 17% too little capacitance on
+# Metal3 and 32% on TopMetal1 in the denser one-lane layout of run R4, so
+# these figures are fitted to R4.
 LAYER_RC = [
     ("Metal1", 8.54576e-3, 1.69121e-4,
      "ORFS platform correlation for resistance. Its capacitance (1e-10) is a placeholder, so Metal2's is used, "
      "because the extraction rules give both layers 6.1e-5 pF/um over substrate with one free track beside. "
      "No signal is routed on Metal1"),
-    ("Metal2", 4.37e-4, 1.18e-4, "fitted to this block's extraction"),
-    ("Metal3", 4.41e-4, 1.45e-4, "fitted to this block's extraction"),
-    ("Metal4", 4.37e-4, 1.43e-4, "fitted to this block's extraction"),
-    ("Metal5", 4.41e-4, 1.87e-4, "fitted to this block's extraction"),
-    ("TopMetal1", 1.09756e-5, 8.23945e-5,
-     "OpenRCX rules of the ORFS platform for a 1.64 um wire alone over Metal5, since the platform gives no figure "
-     "for this layer. It carries the clock trunk and almost no signal, so it is not fitted"),
+    ("Metal2", 4.36e-4, 1.16e-4, "fitted to this block's extraction"),
+    ("Metal3", 4.43e-4, 1.74e-4, "fitted to this block's extraction"),
+    ("Metal4", 4.36e-4, 1.52e-4, "fitted to this block's extraction"),
+    ("Metal5", 4.43e-4, 2.05e-4, "fitted to this block's extraction"),
+    ("TopMetal1", 1.04e-5, 1.21e-4, "fitted to this block's extraction"),
 ]
 
 # via, resistance per cut (kohm), source

@@ -37,10 +37,12 @@ Metal3 wire runs beside another and its coupling grows, and TopMetal1 now
 carries enough signal nets to be fitted at all. The fit of R1 therefore
 described that layout's density, not the one-lane block's.
 
-The per-layer figures that R4's extraction gives are in
-``build/ebla_dds/reports/correlation.rpt`` as ``set_layer_rc`` lines. They
-are not yet in ``flow/kit.py``: a new fit changes every stage's estimate and
-needs a new run from placement, which did not fit in the time of R4.
+The per-layer figures that R4's extraction gives were written into
+``flow/kit.py`` after R4, rounded to three digits (Metal2 to TopMetal1). No
+run has been made with them yet, so whether they hold on the layout that
+they produce is open. The placement estimate (``WIRE_RC`` in the same file,
+the median per um of R1's nets) was not fitted again, because the
+correlation script does not give that median.
 
 Global route against extraction
 -------------------------------
