@@ -21,7 +21,9 @@ The block moved from two product lanes to one after trial synthesis (run
 S1), at one beam pair per 128 cycles, and its RTL is frozen again at commit
 8c413d9 (`runs/freeze.rst`). The figures below come from run R4
 (`runs/r4_one_lane.rst`): the frozen RTL built to GDS and views by
-`make views THREADS=8` with the flow at commit 1dc9d6f, and a whole
+`make views THREADS=8` with the flow at commit 1dc9d6f (the committed flow
+has since changed only in its RC fit, the feed points generated again for
+the one-lane die, and records), and a whole
 `signoff run --record` on that database, unless the row names another
 source. The block is not signed off: `signoff run` fails on setup slack and
 lists the electrical check as open.
@@ -102,10 +104,14 @@ of the one-lane design.
 - Antennas are judged by `check_antennas` on the technology LEF. The
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
-- The per-layer RC of the estimate is fitted to this block's own extraction
-  of run R1 and was held on R2; it is not an independent calibration, and
-  it was not fitted again on the one-lane layout. TopMetal1 is not fitted.
-- The stage margins were set from run R2.
+- The per-layer RC of the estimate was fitted to run R1's extraction and
+  held on R2, but gave 17% too little capacitance on Metal3 and 32% on
+  TopMetal1 in R4. It was fitted again to R4 after that run (commit
+  de4fa9d), so the committed flow differs from the one that built R4, and
+  no run has tried the new fit. The placement estimate per um was not
+  fitted again.
+- The stage margins were set from run R2; placement and the clock tree lost
+  more than their margins in R4.
 - Equivalence (`signoff run` equiv) rested on random simulation for part of
   the compare points in R2.
 - Mutants left alive are analysed as unobservable at the ports with legal
