@@ -410,7 +410,13 @@ balanced with the registers, not scheduled early.
      - 2.6 ns, limit 2.7 ns
      - 0.55 ns, limit 0.6 ns
 
-The 106 clock gates hang on one gate tap beside the root, through placed
+Run R4 measured 2.979 ns of insertion delay and 0.484 ns of skew after
+extraction. The latest branch is group 3's write-back register, whose one
+clock gate drives registers at the pins of both SRAM rows of its column,
+1.1 mm apart, so its leaves overrun their budget. One gate for each SRAM row
+would keep each gated group within one pin edge.
+
+The 104 clock gates of ``clk_core`` hang on one gate tap beside the root, through placed
 buffers that each drive at most eight gates, because the tree builder's
 buffer every 200 um cost about 0.6 ns between a gate tap and its gates.
 Gated and free branches are then evened out by buffers ahead of the highest

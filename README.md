@@ -25,7 +25,8 @@ S1), at one beam pair per 128 cycles, and its RTL is frozen again at commit
 has since changed only in its RC fit, the feed points generated again for
 the one-lane die, and records), and a whole
 `signoff run --record` on that database, unless the row names another
-source. The block is not signed off: `signoff run` fails on setup slack and
+source. The block is not signed off: `signoff run` fails on setup slack, DRC
+and routing, and
 lists the electrical check as open.
 
 | Target | Limit | Result | Judged by |
