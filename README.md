@@ -115,10 +115,20 @@ of the one-lane design.
   more than their margins in R4.
 - Equivalence (`signoff run` equiv) rested on random simulation for part of
   the compare points in R2.
-- Mutants left alive are analysed as unobservable at the ports with legal
-  inputs; the arguments are in the design review's records and in this
-  list's history (FIFO reset flags, counter clock-gate resets, the drain's
-  request while busy, the redundant closing bypass of the cell table).
+- Mutants left alive by `signoff run` (default draw: 2, 8, 9, 96, 98) are
+  analysed as unobservable at the ports with legal inputs: FIFO flush and
+  read-pointer synchronizer flags left unreset (both settle inside the
+  2,048-cycle sweep after a reset), the drain counters' clock-gate resets
+  (a counter with no event reloads its own value), and the drain's request
+  while it is busy (the busy drain already blocks beams). A further 120
+  single-bit mutants of the forward select, the write-back register and the
+  beam window were run by hand: 114 were caught, one more (a configuration
+  packet opening a window) is caught by the `config` run's check since
+  then, and five survive as unobservable: a forward request for a group not
+  being read, the functional enable in the held flag, the window not cleared
+  on BIST (it runs out inside the sweep), the window loaded on capture
+  rather than release (its last load is at release), and the cell table's
+  closing bypass, which the beam window makes redundant.
 - The views were loaded back in OpenROAD on R2's database only
   (`runs/views.rst`); no chip-level run has used them.
 
