@@ -283,6 +283,10 @@ gates. The flip-flops divide between the units as follows.
    * - ``ebla_bist_bus``
      - 66
 
+The frozen one-lane RTL gives 32,238 cells and 5,237 flip-flops, the lane
+with its input registers holding 701 of them and each bank group 276 with
+its write-back register (run R4).
+
 The assertions are not part of the netlist, so synthesis must remove them
 (``chformal -remove``) before mapping, and the registers that only feed them
 go with them. Each block of assertions checks only once its reset has acted,
