@@ -162,7 +162,7 @@ The project needs these tools on the path: `signoff` (the project's
 sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout, Python 3.11 with pytest and NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
-`.ci/run` installs pytest.
+`.ci/run` installs pytest with pip, or as the Debian package `python3-pytest` where pip refuses the system Python.
 
 ## Layout of the repository
 
