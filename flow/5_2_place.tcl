@@ -63,6 +63,79 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 45 "$bist_buffers SRAM BIST inputs buffered at their pins"
+
+# register copies
+# Each bank group's forward select drives the 128 selects of its read-data
+# mux, spread along the crossbar. On one net it lost 1.1 ns to its own load
+# and a chain of small buffers in run R4. The register is copied so that each
+# copy drives at most REGISTER_COPY_FANOUT loads, split by position along the
+# longer extent, and sits at the centre of its part. Scan inputs stay open
+# for the stitch.
+set copied 0
+foreach inst [$block getInsts] {
+  set matched 0
+  foreach pattern $::env(REGISTER_COPY_PATTERNS) {
+    if { [string match $pattern [$inst getName]] } {
+      set matched 1
+    }
+  }
+  if { !$matched } {
+    continue
+  }
+  set output [$inst findITerm Q]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    utl::error FLW 46 "[$inst getName] matches REGISTER_COPY_PATTERNS but has no Q net"
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [$iterm getBBox]
+      lappend loads [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set count [llength $loads]
+  if { $count <= $::env(REGISTER_COPY_FANOUT) } {
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set parts [expr { ($count + $::env(REGISTER_COPY_FANOUT) - 1) / $::env(REGISTER_COPY_FANOUT) }]
+  set size [expr { ($count + $parts - 1) / $parts }]
+  set master [$inst getMaster]
+  for { set part 0 } { $part < $parts } { incr part } {
+    set group [lrange $loads [expr { $part * $size }] [expr { ($part + 1) * $size - 1 }]]
+    set x [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] }]
+    if { $part == 0 } {
+      $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      continue
+    }
+    set name "[$inst getName]_copy_$part"
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "${name}_q"]
+    [$copy findITerm Q] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+    $copy setPlacementStatus PLACED
+    incr copied
+  }
+  utl::info FLW 47 "[$inst getName] drove $count pins, now split among $parts copies"
+}
+if { $copied == 0 } {
+  utl::error FLW 48 "no register matched REGISTER_COPY_PATTERNS with more than $::env(REGISTER_COPY_FANOUT) loads"
+}
 estimate_parasitics -placement
 
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)

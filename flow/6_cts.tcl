@@ -14,6 +14,7 @@ foreach {name value} {
   CLOCK_BALANCE_ROUNDS 4
   CTS_SETUP_MARGIN 0.2
   CTS_HOLD_MARGIN 0.1
+  CLOCK_GATE_SPAN 400
 } {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
@@ -40,12 +41,78 @@ foreach inst [$block getInsts] {
   dict incr cells_before [[$inst getMaster] getName]
 }
 
+# clock gate copies
+# A gate whose registers spread wider than CLOCK_GATE_SPAN in x or y gets a
+# copy for each part of them, halved by position across the longer extent,
+# so that the tree behind each gate stays compact. In run R4 the write-back
+# register gate of group 3 drove registers at both SRAM rows, over 1.7 mm,
+# and its branch set the latest sinks.
+proc span_parts { items } {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set span [expr { $::env(CLOCK_GATE_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  if { max($width, $height) <= $span || [llength $items] < 2 * $::env(CTS_CLUSTER_SIZE) } {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set half [expr { [llength $items] / 2 }]
+  return [concat [span_parts [lrange $items 0 $half-1]] [span_parts [lrange $items $half end]]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if { [$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL" } {
+    continue
+  }
+  set master [$inst getMaster]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [$iterm getBBox]
+      lappend items [list $iterm [$box xCenter] [$box yCenter]]
+    }
+  }
+  set parts [span_parts $items]
+  if { [llength $parts] == 1 } {
+    continue
+  }
+  for { set part 1 } { $part < [llength $parts] } { incr part } {
+    set name "[$inst getName]_copy_$part"
+    set copy [odb::dbInst_create $block $master $name]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item [lindex $parts $part] {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  utl::info FLW 98 "[$inst getName] drove [llength $items] registers, now split among [llength $parts] gates"
+}
+utl::info FLW 99 "$gate_copies clock gate copies"
+
 # placed trunk, balanced tree and taps
 source flow/clock_tree.tcl
 
 # Trunk and tree nets take a double-width rule on the horizontal clock layer.
 # The estimate scales resistance by the rule's first layer, Metal1, which
-# keeps its width, so it gives no credit for the wider wire.
+# keeps its width, so it gives no credit for the wider wire. A wire of double
+# width needs the deck's wide-line spacing (0.24 um on Metal5, rule M5.e),
+# which the router does not apply to a non-default rule, so the rule doubles
+# the spacing too. With the LEF spacing, the ECO's reroute left Metal5
+# spacing errors beside these wires in run R4.
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set widths {}
@@ -55,11 +122,13 @@ foreach layer [$tech getLayers] {
     continue
   }
   set width [expr { double([$layer getWidth]) / $dbu }]
+  set spacing [expr { double([$layer getSpacing]) / $dbu }]
   if { [$layer getName] eq $::env(CLOCK_LAYER_HORIZONTAL) } {
     set width [expr { 2 * $width }]
+    set spacing [expr { 2 * $spacing }]
   }
   lappend widths [$layer getName] $width
-  lappend spacings [$layer getName] [expr { double([$layer getSpacing]) / $dbu }]
+  lappend spacings [$layer getName] $spacing
 }
 create_ndr -name clock_double_width -width $widths -spacing $spacings
 foreach net $::clock_tree_nets {

@@ -1,5 +1,6 @@
 foreach {name value} {
   DRT_END_ITERATION 64
+  ECO_OUTPUT_BUFFER sg13g2_buf_4
 } {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
@@ -136,24 +137,61 @@ set before [net_signatures]
 set masters [instance_masters]
 
 # step up drivers, which keeps every net's extracted parasitics valid
+# A driver with no stronger size, such as a hold delay cell, gets a buffer at
+# its output that takes over the net, so that the net keeps its loads and its
+# extracted parasitics. The resizer's own repair sees no parasitics on a net
+# that it splits (EST-0027), and in run R4 it left hold delay cells on nets of
+# up to 352 fF.
 proc step_up_drivers { } {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::env(ECO_OUTPUT_BUFFER)]
   set resized 0
   foreach inst [violating_drivers] {
     set master [stronger_master [$inst getMaster]]
     if { $master ne "" } {
       $inst swapMaster $master
       incr resized
+      continue
     }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set output $iterm
+      }
+    }
+    if { $output eq "" } {
+      continue
+    }
+    set net [$output getNet]
+    set name "eco_output_buffer_[incr ::eco_output_buffers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set short [odb::dbNet_create $block "${name}_net"]
+    $output disconnect
+    $output connect $short
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        $iterm connect $short
+      } else {
+        $iterm connect $net
+      }
+    }
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    incr resized
   }
   return $resized
 }
+set ::eco_output_buffers 0
 
 # repair on the extracted parasitics
 # Slew and capacitance misses are mended first by stronger drivers, since a
 # buffer that a repair adds sits on a new net without extracted parasitics.
 global_route -start_incremental
 for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
-  utl::info FLW 77 "[step_up_drivers] drivers stepped up, round $round"
+  utl::info FLW 77 "[step_up_drivers] drivers stepped up or buffered, round $round"
 }
 if { [electrical_violations] > 0 } {
   repair_design -slew_margin 10 -cap_margin 10
@@ -181,7 +219,7 @@ if { $electrical > 0 } {
   set masters [instance_masters]
   global_route -start_incremental
   for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
-    utl::info FLW 78 "[step_up_drivers] drivers stepped up on global routes, round $round"
+    utl::info FLW 78 "[step_up_drivers] drivers stepped up or buffered on global routes, round $round"
   }
   incr ripped [settle_changes $before $masters]
   global_route -end_incremental

@@ -42,9 +42,13 @@ PLACE_DENSITY = 0.60
 MAX_WIRE_LENGTH = 800
 # buffer of each SRAM BIST input, placed at its pin
 BIST_INPUT_BUFFER = sg13g2_buf_2
-# Setup is repaired to 0.3 ns above zero, which leaves room for the clock
-# tree and routing until each stage's margin is set from this block's runs.
-SETUP_MARGIN = 0.3
+# registers copied by position, at most this many loads a copy
+REGISTER_COPY_PATTERNS = u_group?.forward_select*
+REGISTER_COPY_FANOUT = 32
+# Setup is repaired to 0.5 ns above zero. Run R4 lost 0.500 ns of setup from
+# placement to sign-off and 0.421 ns from the clock tree, against margins of
+# 0.3 and 0.2 ns set from the two-lane run R2.
+SETUP_MARGIN = 0.5
 
 # clock tree
 CLOCK_LAYER_HORIZONTAL = Metal5
@@ -63,8 +67,10 @@ CLOCK_SINK_SLEW = 0.12
 CLOCK_DELAY_BUFFER = sg13g2_buf_4
 CLOCK_DELAY_STEP = 0.15
 CLOCK_BALANCE_ROUNDS = 4
-# starting values, to be set from this block's routed data
-CTS_SETUP_MARGIN = 0.2
+# widest spread of one clock gate's registers, about a register tap's region
+CLOCK_GATE_SPAN = 400
+# setup from run R4's loss after the tree (0.421 ns), hold from run R2
+CTS_SETUP_MARGIN = 0.4
 CTS_HOLD_MARGIN = 0.1
 
 SCAN_INPUT_BUFFER = sg13g2_buf_2
