@@ -187,8 +187,9 @@ proc step_up_drivers { } {
 set ::eco_output_buffers 0
 
 # repair on the extracted parasitics
-# Slew and capacitance misses are mended first by stronger drivers, since a
-# buffer that a repair adds sits on a new net without extracted parasitics.
+# Slew and capacitance misses are mended first by stronger drivers or output
+# buffers, since a buffer that the resizer adds sits on a new net without
+# extracted parasitics.
 global_route -start_incremental
 for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
   utl::info FLW 77 "[step_up_drivers] drivers stepped up or buffered, round $round"
