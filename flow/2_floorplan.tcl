@@ -30,6 +30,20 @@ set rows [expr { round(sqrt($core_area / $::env(ASPECT_RATIO)) / $row_height) }]
 set core_height [expr { $rows * $row_height }]
 set sites [expr { round($core_area / $core_height / $site_width) }]
 set core_width [expr { $sites * $site_width }]
+
+# The outline is fixed at RTL freeze. A later RTL change keeps it.
+if { $::env(CORE_WIDTH) ne "" } {
+  set rows [expr { round($::env(CORE_HEIGHT) / $row_height) }]
+  set sites [expr { round($::env(CORE_WIDTH) / $site_width) }]
+  if { abs($rows * $row_height - $::env(CORE_HEIGHT)) > 1e-6 || abs($sites * $site_width - $::env(CORE_WIDTH)) > 1e-6 } {
+    utl::error FLW 11 "core $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um is off the grid of rows and sites"
+  }
+  utl::info FLW 12 [format "frozen core %.2f x %.2f um, %.1f%% utilization, against %.2f x %.2f um from this netlist" \
+    $::env(CORE_WIDTH) $::env(CORE_HEIGHT) [expr { 100 * $cell_area / $::env(CORE_WIDTH) / $::env(CORE_HEIGHT) }] \
+    $core_width $core_height]
+  set core_height [expr { $rows * $row_height }]
+  set core_width [expr { $sites * $site_width }]
+}
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr { $core_width + 2 * $margin_x }]

@@ -4,6 +4,9 @@ CORNERS = slow fast
 # floorplan
 UTILIZATION = 0.52
 ASPECT_RATIO = 1.5
+# core of the RTL freeze (runs/freeze.rst); left empty, it follows the netlist
+CORE_WIDTH = 3572.64
+CORE_HEIGHT = 2385.18
 # No core ring, so the margin only has to let edge pins turn into the
 # core above the outer rows. Two rows in y, sixteen sites in x.
 CORE_MARGIN_X = 7.68
@@ -42,9 +45,6 @@ PLACE_DENSITY = 0.60
 MAX_WIRE_LENGTH = 800
 # buffer of each SRAM BIST input, placed at its pin
 BIST_INPUT_BUFFER = sg13g2_buf_2
-# registers copied by position, at most this many loads a copy
-REGISTER_COPY_PATTERNS = u_group?.forward_select*
-REGISTER_COPY_FANOUT = 32
 # Setup is repaired to 0.5 ns above zero. Run R4 lost 0.500 ns of setup from
 # placement to sign-off and 0.421 ns from the clock tree, against margins of
 # 0.3 and 0.2 ns set from the two-lane run R2.

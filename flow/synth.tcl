@@ -28,6 +28,10 @@ set files [lindex [split $design \n] 1]
 read_slang --top $top -G LANES=$lanes --ignore-assertions {*}$files
 hierarchy -check -top $top
 
+# registers whose wires carry keep stay apart, which synthesis would merge
+yosys proc
+setattr -set keep 1 a:keep w:* %i %ci1 c:* %i
+
 # generic synthesis, flat
 synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 chformal -remove

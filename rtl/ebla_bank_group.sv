@@ -199,17 +199,23 @@ module ebla_bank_group
   assign read_data = {cross_read, power_read};
 
   // forward select, decided a cycle ahead by the lane
-  logic forward_select;
+  // Each 32-bit word of the mux has a select register of its own, so that no
+  // select net spans the whole crossbar. The copies carry keep, since
+  // synthesis merges equal registers.
+  for (genvar word = 0; word < BANK_BITS / WORD_BITS; word++) begin : g_forward
+    (* keep *) logic select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      forward_select <= 1'b0;
-    end else begin
-      forward_select <= lane_forward_held;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= 1'b0;
+      end else begin
+        select <= lane_forward_held;
+      end
     end
-  end
 
-  assign lane_read_data = forward_select ? held_data : read_data;
+    assign lane_read_data[word*WORD_BITS +: WORD_BITS] = select ?
+      held_data[word*WORD_BITS +: WORD_BITS] : read_data[word*WORD_BITS +: WORD_BITS];
+  end
 
   // write-back tracking for the checks below
   logic [4:1] owed;
