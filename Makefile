@@ -34,10 +34,11 @@ export QT_QPA_PLATFORM = offscreen
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DELETE_ON_ERROR:
+
 .PHONY: kit synth floorplan scan pdn gpl place flow-ci bench early check-floorplan check-floorplan-selftest \
   ci test-model bench-ci early-ci stitch scan-shift scan-shift-faults four-state four-state-faults \
   cts check-clock check-clock-selftest grt drt eco final gds views signoff power-sources check-power-sources \
-  correlation check-views check-views-timing check-views-faults FORCE
+  correlation check-views check-views-timing check-views-faults drc-extra FORCE
 
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typ fast
@@ -267,6 +268,10 @@ correlation: $(BUILD_DIR)/9_final.odb
 
 # every own script runs, whatever the others and signoff give, and make fails if any did
 OWN_CHECKS = check-power-sources check-floorplan check-clock scan-shift four-state correlation check-views
+
+# the kit's extra DRC rules on the final layout, over an hour, outside CI
+drc-extra: $(BUILD_DIR)/9_final.gds
+	signoff run signoff/$(DESIGN)_extra.toml -j $(THREADS) --only drc --out build/signoff-drc-extra
 
 signoff: $(BUILD_DIR)/9_final.gds $(VIEWS)
 	status=0; \

@@ -166,7 +166,9 @@ captured in the 139-bit write-back register (128 data bits and the address)
 and written at the next edge. The register captures every write-back of its
 group, not only the held ones, so that it holds the newest word for the
 forward select. The group registers the lane's forward request and then
-returns the write-back register in place of its read-data registers.
+returns the write-back register in place of its read-data registers. The
+request is registered four times, once for each 32-bit word of the mux, so
+that no select net spans the whole crossbar.
 
 The read-data registers are loaded, through a clock gate, in the cycle after
 a read, including a BIST read. The drain and the BIST bus read them directly,
@@ -283,9 +285,11 @@ gates. The flip-flops divide between the units as follows.
    * - ``ebla_bist_bus``
      - 66
 
-The frozen one-lane RTL gives 32,238 cells and 5,237 flip-flops, the lane
+The frozen one-lane RTL gave 32,238 cells and 5,237 flip-flops, the lane
 with its input registers holding 701 of them and each bank group 276 with
-its write-back register (run R4).
+its write-back register (run R4). The copies of the forward select bring
+each bank group to 279 flip-flops and the block to 5,249, in 33,001 cells
+(run R5).
 
 The assertions are not part of the netlist, so synthesis must remove them
 (``chformal -remove``) before mapping, and the registers that only feed them

@@ -411,12 +411,19 @@ balanced with the registers, not scheduled early.
      - 0.55 ns, limit 0.6 ns
 
 Run R4 measured 2.979 ns of insertion delay and 0.484 ns of skew after
-extraction. The latest branch is group 3's write-back register, whose one
-clock gate drives registers at the pins of both SRAM rows of its column,
-1.1 mm apart, so its leaves overrun their budget. One gate for each SRAM row
-would keep each gated group within one pin edge.
+extraction. Its latest branch was group 3's write-back register, whose one
+clock gate drove registers at the pins of both SRAM rows, spread over
+1.7 mm by 1.1 mm, so its leaves overran their budget. The flow now copies every
+clock gate whose registers spread over more than 400 um in x or y, about
+the size of a register tap's region, and gives each copy the registers of
+one part, halved by position until each part fits. Each copy has the same
+enable and test enable as its gate, so the gated registers keep their
+function. Applied to R4's placed database, the copies alone moved the
+latest sink before extraction from 3.077 ns to 2.505 ns. Run R5, with the
+copies and the estimate's capacitance fitted again (higher on Metal3 and
+TopMetal1), made 94 copies and gave 2.718 ns before extraction.
 
-The 104 clock gates of ``clk_core`` hang on one gate tap beside the root, through placed
+The clock gates of ``clk_core`` and their copies hang on one gate tap beside the root, through placed
 buffers that each drive at most eight gates, because the tree builder's
 buffer every 200 um cost about 0.6 ns between a gate tap and its gates.
 Gated and free branches are then evened out by buffers ahead of the highest

@@ -1,6 +1,7 @@
 foreach {name value} {
   DRT_END_ITERATION 64
   ECO_OUTPUT_BUFFER sg13g2_buf_4
+  ECO_SETUP_SLEW 0.6
 } {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
@@ -142,11 +143,11 @@ set masters [instance_masters]
 # extracted parasitics. The resizer's own repair sees no parasitics on a net
 # that it splits (EST-0027), and in run R4 it left hold delay cells on nets of
 # up to 352 fF.
-proc step_up_drivers { } {
+proc step_up { drivers } {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::env(ECO_OUTPUT_BUFFER)]
   set resized 0
-  foreach inst [violating_drivers] {
+  foreach inst $drivers {
     set master [stronger_master [$inst getMaster]]
     if { $master ne "" } {
       $inst swapMaster $master
@@ -186,16 +187,53 @@ proc step_up_drivers { } {
 }
 set ::eco_output_buffers 0
 
+# drivers on the paths below the setup margin whose output slew is over
+# ECO_SETUP_SLEW
+# In runs R4 and R5 each setup miss at sign-off sat on one or two single-
+# strength cells driving several hundred um of routed wire (slews of 1.5 to
+# 1.7 ns at the slow corner), which the resizer's setup repair left alone.
+proc slow_drivers { } {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+      if { $slew <= $::env(ECO_SETUP_SLEW) } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "" || $iterm eq "NULL" } {
+        continue
+      }
+      if { [lsearch -exact $drivers [$iterm getInst]] < 0 } {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
 # repair on the extracted parasitics
 # Slew and capacitance misses are mended first by stronger drivers or output
 # buffers, since a buffer that the resizer adds sits on a new net without
 # extracted parasitics.
 global_route -start_incremental
 for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
-  utl::info FLW 77 "[step_up_drivers] drivers stepped up or buffered, round $round"
+  utl::info FLW 77 "[step_up [violating_drivers]] drivers stepped up or buffered, round $round"
 }
 if { [electrical_violations] > 0 } {
   repair_design -slew_margin 10 -cap_margin 10
+}
+for { set round 1 } { $round <= 4 } { incr round } {
+  set drivers [slow_drivers]
+  if { [llength $drivers] == 0 } {
+    break
+  }
+  utl::info FLW 92 "[step_up $drivers] slow drivers on setup paths stepped up or buffered, round $round"
 }
 if { $hold < $::env(ECO_HOLD_MARGIN) } {
   unset_dont_use $::kit_cells_hold
@@ -220,7 +258,7 @@ if { $electrical > 0 } {
   set masters [instance_masters]
   global_route -start_incremental
   for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round } {
-    utl::info FLW 78 "[step_up_drivers] drivers stepped up or buffered on global routes, round $round"
+    utl::info FLW 78 "[step_up [violating_drivers]] drivers stepped up or buffered on global routes, round $round"
   }
   incr ripped [settle_changes $before $masters]
   global_route -end_incremental

@@ -89,7 +89,9 @@ ANTENNA_ITERATIONS = 5
 # setup 84 ps more optimistic than sign-off's in run R1, and an ECO to 0.1 ns
 # on R1's database ended at +0.039 ns after rerouting.
 ECO_SETUP_MARGIN = 0.2
-ECO_HOLD_MARGIN = 0.1
+# Run R5 lost 0.125 ns of hold on the SRAM data inputs from the ECO's own
+# extraction to the final one.
+ECO_HOLD_MARGIN = 0.15
 
 # clock check, the specification's limits at the slow corner
 CLOCK_INSERTION_MAX = 2.7

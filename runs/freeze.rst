@@ -36,3 +36,44 @@ requirements give the block's size as about 32,000 instances, and the
 synthesized netlist has 32,238 standard cells. The floorplan script derives
 the outline from the netlist, so the frozen RTL gives this outline on every
 rebuild.
+
+Change after the freeze
+-----------------------
+
+Run R4 missed setup by 0.194 ns on 17 paths, every one from a bank group's
+forward-select register, whose one net drove the 128 selects of the
+read-data mux along the crossbar (1.08 ns from the register's clock to its
+output, then a chain of small buffers). After R4 the select register is
+copied once for each 32-bit word (``g_forward[0..3].select`` in
+``ebla_bank_group``), with a keep attribute that synthesis honours. The
+function is the same. ``signoff run --only lock,design,bench`` passed on the
+changed RTL (16 of 16 bench items, ``bench_beam_cycles`` 127.92).
+
+To keep the frozen outline, the floorplan now takes the core of the
+freeze from ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk``. The
+changed netlist would have given a core 3,576.48 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen RTL (R4)
+     - Changed RTL (R5)
+   * - standard cells
+     - 32,238
+     - 33,001
+   * - without buffers and ties
+     - 32,015
+     - 32,778
+   * - flip-flops
+     - 5,237
+     - 5,249
+   * - standard-cell area
+     - 497,801.2 um2
+     - 502,651.3 um2
+   * - starting utilization in the frozen core
+     - 52.0%
+     - 52.1%
+
+ABC maps the changed netlist afresh, so its cell count moves by more than
+the twelve registers (2.4%).
