@@ -106,34 +106,12 @@ utl::info FLW 99 "$gate_copies clock gate copies"
 # placed trunk, balanced tree and taps
 source flow/clock_tree.tcl
 
-# Trunk and tree nets take a double-width rule on the horizontal clock layer.
-# The estimate scales resistance by the rule's first layer, Metal1, which
-# keeps its width, so it gives no credit for the wider wire. A wire of double
-# width needs the deck's wide-line spacing (0.24 um on Metal5, rule M5.e),
-# which the router does not apply to a non-default rule, so the rule doubles
-# the spacing too. With the LEF spacing, the ECO's reroute left Metal5
-# spacing errors beside these wires in run R4.
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set widths {}
-set spacings {}
-foreach layer [$tech getLayers] {
-  if { [$layer getType] ne "ROUTING" } {
-    continue
-  }
-  set width [expr { double([$layer getWidth]) / $dbu }]
-  set spacing [expr { double([$layer getSpacing]) / $dbu }]
-  if { [$layer getName] eq $::env(CLOCK_LAYER_HORIZONTAL) } {
-    set width [expr { 2 * $width }]
-    set spacing [expr { 2 * $spacing }]
-  }
-  lappend widths [$layer getName] $width
-  lappend spacings [$layer getName] $spacing
-}
-create_ndr -name clock_double_width -width $widths -spacing $spacings
-foreach net $::clock_tree_nets {
-  assign_ndr -ndr clock_double_width -net [$net getName]
-}
+# Trunk and tree nets keep the default width and spacing. A double-width rule
+# on Metal5 broke the deck's wide-line spacing (rule M5.e) beside rerouted
+# signals in run R4, since the router held the rule to the LEF spacing, and
+# with the spacing doubled as well the router left 11 nets open in run
+# R5, the clock trunk among them (346 um of Metal5 missing, no violation
+# reported).
 
 detailed_placement
 foreach inst $::clock_tree_buffers {
