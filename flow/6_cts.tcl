@@ -90,14 +90,55 @@ foreach inst [$block getInsts] {
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
+    set xs {}
+    set ys {}
     foreach item [lindex $parts $part] {
       set iterm [lindex $item 0]
       $iterm disconnect
       $iterm connect $net
+      lappend xs [lindex $item 1]
+      lappend ys [lindex $item 2]
     }
-    $copy setLocation {*}[$inst getLocation]
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr gate_copies
+
+    # The cell that forms the gate's enable is copied with it, so that each
+    # copy's enable stays local. In shift mode the reset pin reaches the
+    # enables directly, and one enable cell for distant gates missed setup
+    # by 0.28 ns in run R5.
+    set enable_net [[$inst findITerm GATE] getNet]
+    set enable_driver ""
+    foreach iterm [$enable_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set enable_driver [$iterm getInst]
+      }
+    }
+    if { $enable_driver eq "" || [[$enable_driver getMaster] isSequential] } {
+      [$copy findITerm GATE] connect $enable_net
+      continue
+    }
+    set enable_copy [odb::dbInst_create $block [$enable_driver getMaster] "${name}_enable"]
+    foreach iterm [$enable_driver getITerms] {
+      if { [$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      if { [$iterm isInputSignal] } {
+        [$enable_copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set enable_copy_net [odb::dbNet_create $block "${name}_enable_net"]
+    foreach iterm [$enable_copy getITerms] {
+      if { [$iterm isOutputSignal] } {
+        $iterm connect $enable_copy_net
+      }
+    }
+    [$copy findITerm GATE] disconnect
+    [$copy findITerm GATE] connect $enable_copy_net
+    $enable_copy setLocation $x $y
+    $enable_copy setPlacementStatus PLACED
   }
   utl::info FLW 98 "[$inst getName] drove [llength $items] registers, now split among [llength $parts] gates"
 }
