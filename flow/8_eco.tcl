@@ -2,6 +2,7 @@ foreach {name value} {
   DRT_END_ITERATION 64
   ECO_OUTPUT_BUFFER sg13g2_buf_4
   ECO_SETUP_SLEW 0.6
+  ECO_MAX_TRANSITION 2.25
 } {
   if { ![info exists ::env($name)] } {
     set ::env($name) $value
@@ -14,6 +15,11 @@ source flow/timing_report.tcl
 read_db $build/8_drt.odb
 set ::clock_tree_built 1
 read_constraints
+
+# The ECO holds slew to ECO_MAX_TRANSITION, below the slow corner's
+# Liberty limit of 2.507 ns, because its reroute moves nets after its last
+# check. Run R5 ended with two pins at 2.55 ns after the ECO.
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [concat $::kit_dont_use $::kit_cells_hold]
 set block [ord::get_db_block]

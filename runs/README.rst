@@ -129,3 +129,23 @@ the placed design area, SRAMs included.
      - 0
      - 4,771,801
      - ``r4_one_lane.rst``
+   * - R5
+     - 56365a7
+     - GDS, views, whole ``signoff run``
+     - -0.218 (func), -0.281 (shift)
+     - -0.324 (func)
+     - +0.005
+     - 0
+     - 0, but 11 open nets (LVS)
+     - 4,785,568
+     - ``r5_copies.rst``
+   * - R6
+     - ee8c418, ECO on R5's routed database
+     - ECO, final and views
+     - +0.194 (flow's extraction)
+     - 0
+     - -0.028 (flow's extraction)
+     - 0
+     - R5's open nets kept
+     - not measured
+     - ``r5_copies.rst``

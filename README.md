@@ -9,69 +9,81 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R4](runs/route.png)
+![Routed layout, run R5](runs/route.png)
 
-The picture shows run R4 after the ECO: the eight SRAMs in two rows with
+The picture shows run R5 after the ECO: the eight SRAMs in two rows with
 their pins facing the channel, the logic in the channel, and the BIST and
 scan buses in the column gaps.
 
 ## Targets and results
 
 The block moved from two product lanes to one after trial synthesis (run
-S1), at one beam pair per 128 cycles, and its RTL is frozen again at commit
-8c413d9 (`runs/freeze.rst`). The figures below come from run R4
-(`runs/r4_one_lane.rst`): the frozen RTL built to GDS and views by
-`make views THREADS=8` with the flow at commit 1dc9d6f (the committed flow
-has since changed only in its RC fit, the feed points generated again for
-the one-lane die, and records), and a whole
-`signoff run --record` on that database, unless the row names another
-source. The block is not signed off: `signoff run` fails on setup slack, DRC
-and routing, and
-lists the electrical check as open.
+S1), at one beam pair per 128 cycles, and its RTL was frozen again at commit
+8c413d9. After run R4 the forward select was copied once for each 32-bit
+word, an RTL change after the freeze that keeps the frozen outline
+(`runs/freeze.rst`). The figures below come from run R5
+(`runs/r5_copies.rst`): the RTL and flow of commit 56365a7 built to GDS and
+views by `make views THREADS=8`, and a whole `signoff run` on that
+database, unless the row names another source. **The block is not signed
+off**: `signoff run` fails on setup slack in both modes, the slew check,
+LVS, routing and parasitics (11 open nets under the clock wire rule), and
+its record. Runs R6 and R7 (below) address these misses; R7 has not been
+signed off.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | -0.194 ns, 17 endpoints, TNS -2.208 ns | `signoff run` slack, fails |
-| hold, func, fast and slow corners | WNS >= 0 | pass | `signoff run` slack |
-| shift mode, setup and hold | WNS >= 0 at 25 MHz | pass | `signoff run` slack |
-| slew and capacitance | Liberty and SDC limits | 12 slew and 8 capacitance misses at slow, 2 capacitance misses at typical | `signoff run` electrical, open |
-| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.160 ns | `signoff run` |
-| static IR drop, fed at the chip's straps | <= 3% per rail | 0.043% | `signoff run` ir |
-| DRC | clean | 6 Metal5 spacing errors beside a clock wire, main rules (extra rules left out) | `signoff run` drc, fails |
-| LVS, antennas | clean | clean | `signoff run` |
-| RC of estimate against extraction | within 10% per layer | Metal3 C 0.832, TopMetal1 C 0.683, others within 9% | `make correlation`, fails |
-| global-route setup against extracted | within 0.3 ns | 1.855 ns against the routed extraction, 0.050 ns against sign-off after the ECO | `make correlation` |
-| stage margins | loss within each stage's margin | placement and clock tree fail, global route passes | `make correlation` |
-| power | | 37.95 mW on the workload run | `signoff run` power |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | -0.218 ns, 2 endpoints (`bist_sel` to `bist_dout`) | `signoff run` slack, fails |
+| hold, func and shift, all corners | WNS >= 0 | +0.005 ns at fast | `signoff run` slack |
+| shift mode setup | WNS >= 0 at 25 MHz | -0.281 ns, 2 endpoints (reset bypass to a clock gate copy's enable) | `signoff run` slack, fails |
+| slew and capacitance | Liberty and SDC limits | 2 slew misses at slow (worst 2.543 ns against 2.507 ns), no capacitance miss | `signoff run` electrical, fails |
+| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.279 ns | `signoff run` |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.041% | `signoff run` ir |
+| DRC | clean | clean, main rules (extra rules not run) | `signoff run` drc |
+| LVS | clean | 11 open nets, the clock trunk among them | `signoff run` lvs, fails |
+| antennas | clean | clean | `signoff run` antenna |
+| RC of estimate against extraction | within 10% per layer | not measured on R5; R4 failed on Metal3 and TopMetal1, and R5 uses the fit from R4 | `make correlation` |
+| global-route setup against extracted | within 0.3 ns | -0.275 ns at global route against -0.600 ns on the routed extraction, 0.325 ns apart (stage logs) | stage logs; `make correlation` not run |
+| stage margins | loss within each stage's margin | placement +0.528 ns and clock tree +0.426 ns against -0.218 ns at sign-off: both lose more than their margins of 0.5 and 0.4 ns | stage logs; `make correlation` not run |
+| power | | 38.21 mW on the workload run | `signoff run` power |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.979 ns, extracted | `make check-clock`, fails |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.484 ns, extracted | `make check-clock` |
-| cells | about 32,000 | 32,238 synthesized | `runs/freeze.rst`, `signoff run` size |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.191 ns, extracted, on a layout whose trunk is open, so not counted (R4: 2.979 ns) | `make check-clock` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.533 ns, on the same layout | `make check-clock` |
+| cells | about 32,000 | 33,001 synthesized | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.0% | `make check-floorplan` |
-| outline aspect | 1.5:1 | core 1.498:1 | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on the final netlist | `make scan-shift` |
-| four-state simulation | no unknown control output after reset | pass | `make four-state` |
-| coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage (CI) |
-| mutants | as `signoff` requires | pass | `signoff run` mutants (CI) |
+| starting utilization | 52% | 52.1% in the frozen core | `make check-floorplan` |
+| outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
+| scan shift through all nine chains | every chain | see `runs/r5_copies.rst` | `make scan-shift` |
+| four-state simulation | no unknown control output after reset | pass on the RTL (CI) | `make four-state` |
+| coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage |
+| mutants | as `signoff` requires | 93.3% (control 90.0%) | `signoff run` mutants |
 
 ## Status
 
 Closed: the trial netlist; the second review's cases (design review rows 10
 to 14); the first full pass of the two-lane design (run R2); the move to one
 lane with its 128-cycle beam window, write-back registers and forward select;
-the testbench sections of the one-lane review (rows 15 to 19); the new RTL
-freeze; the one-lane floorplan, placement (run P3) and route to GDS (run
-R4); the hand-off view scripts with their load-back check; and the
-integration notes.
+the testbench sections of the one-lane review (rows 15 to 19); the RTL
+freeze; the one-lane floorplan and placement (run P3); the hand-off view
+scripts with their load-back check; and the integration notes. Since R4,
+R4's setup miss on the forward select, its Metal5 spacing errors and its
+capacitance misses are gone in R5.
 
-Open, each listed in `signoff/pending` with its figure: setup slack
-(-0.194 ns on the forward select's fan-out), the electrical check, six Metal5
-spacing errors (DRC and routing), and the clock insertion delay (2.979 ns).
-Also open: the per-layer RC fit and the stage margins, which fail on R4
+Open, each listed in `signoff/pending` with its figure: setup slack in the
+functional mode (BIST read path) and in shift mode (reset bypass to a
+clock gate copy's enable), two slew misses, the 11 open nets of R5's clock
+rule (LVS, routing, parasitics), the sign-off record, and the clock
+insertion delay, whose R5 figure does not count. Also open: the per-layer RC
+fit and the stage margins, not measured again after R4
 (`runs/correlation.rst`), the plan's unit positions (left out, see below),
-the DRC run with the kit's extra rules, and a clean-checkout `make signoff`
-of the one-lane design.
+the DRC run with the kit's extra rules (`make drc-extra`), a clean-checkout
+`make signoff`, and release 1.0.
+
+Run R6 took R5's routed database through the ECO of commit ee8c418, which
+steps up weak drivers on slow paths; its final setup on the flow's
+extraction is +0.194 ns, against R5's -0.170 ns. Run R7 (commit 4129282 and
+later) builds the clock tree again with the default wire rule and with an
+enable cell for each clock gate copy; it had not been signed off when these
+figures were written.
 
 ## Known weaknesses
 
@@ -81,55 +93,50 @@ of the one-lane design.
   tens of thousands of overflows, so the units are placed freely, and the
   cell table, drain and FIFO sit near the middle of the channel. The
   bank-group registers are placed at their SRAM pins.
-- `clk_core` insertion delay is 2.979 ns extracted in R4, against 2.7 ns.
-  The latest branch is group 3's write-back register, whose clock gate
-  drives registers at the pins of both SRAM rows. Gate taps at deeper tree
-  levels (levels 2 and 3, on placement E9) gave 3.012 and 3.039 ns before
-  extraction.
-- Setup misses by 0.194 ns on 17 paths from a bank group's forward select
-  register, which drives 128 mux selects, into the lane. The ECO mended it
-  on its extraction and lost it in the reroute; a second ECO round stopped
-  with RSZ-0074. A copy of the register per 32-bit word would cut the
-  fan-out, as an RTL change after the freeze.
-- The global-route setup figure (-0.244 ns) lay 1.855 ns from the routed
-  extraction (-2.099 ns) in R4, against 0.045 ns in R2. The cause was not
-  found.
+- The double-width, double-spacing clock rule of R5 left 11 nets open
+  with no router violation; only LVS and sign-off's routing check found
+  them. R4's double-width rule alone had broken Metal5 spacing. The flow's
+  own stages do not check connectivity after routing.
+- Setup misses at sign-off came in R4 and R5 from single-strength cells
+  driving several hundred um of routed wire, which every stage's estimate
+  underrated and the resizer's repair left alone. The ECO's slow-driver
+  step-up (R6) mends them after routing, at the cost of a larger reroute
+  (1,235 nets).
+- Hold at the fast corner passes by 5 ps in R5; the flow's own final
+  extraction reads -0.025 ns there, on SRAM data inputs behind the held
+  write-back registers.
+- The global route needed 18 minutes of congestion iterations in R5, and
+  detailed routing used all five rounds of antenna repair for one net.
 - The hold delay cells that the global-route stage adds on placement
   parasitics (the repair on global-route parasitics did not end in 25
-  minutes) left capacitance misses on routed nets. The wire-length limit of
-  repair applies at placement only; on global routes it did not end in 30
-  minutes.
-- The kit's extra DRC rules were left out (`[decks] extra_rules = false`),
-  as a release run leaves them out above 10,000 cells. Density was not
-  checked and the block has no metal fill.
+  minutes) can land on long nets; the ECO buffers them once extracted.
+- The kit's extra DRC rules were left out of routine runs
+  (`[decks] extra_rules = false`), as a release run leaves them out above
+  10,000 cells; `make drc-extra` runs them and has not been run. Density
+  was not checked and the block has no metal fill.
 - Antennas are judged by `check_antennas` on the technology LEF. The
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
-- The per-layer RC of the estimate was fitted to run R1's extraction and
-  held on R2, but gave 17% too little capacitance on Metal3 and 32% on
-  TopMetal1 in R4. It was fitted again to R4 after that run (commit
-  de4fa9d), so the committed flow differs from the one that built R4, and
-  no run has tried the new fit. The placement estimate per um was not
-  fitted again.
-- The stage margins were set from run R2; placement and the clock tree lost
-  more than their margins in R4.
-- Equivalence (`signoff run` equiv) rested on random simulation for part of
-  the compare points in R2.
-- Mutants left alive by `signoff run` (default draw: 2, 8, 9, 96, 98) are
-  analysed as unobservable at the ports with legal inputs: FIFO flush and
-  read-pointer synchronizer flags left unreset (both settle inside the
-  2,048-cycle sweep after a reset), the drain counters' clock-gate resets
-  (a counter with no event reloads its own value), and the drain's request
-  while it is busy (the busy drain already blocks beams). A further 120
-  single-bit mutants of the forward select, the write-back register and the
-  beam window were run by hand: 114 were caught, one more (a configuration
+- The per-layer RC of the estimate was fitted again to R4; R5 has not been
+  compared with extraction by `make correlation`. The placement estimate
+  per um was not fitted again.
+- Mutants left alive by `signoff run` (default draw: 2, 8, 9, 96, 98 on
+  R4) are analysed as unobservable at the ports with legal inputs: FIFO
+  flush and read-pointer synchronizer flags left unreset (both settle
+  inside the 2,048-cycle sweep after a reset), the drain counters'
+  clock-gate resets (a counter with no event reloads its own value), and
+  the drain's request while it is busy (the busy drain already blocks
+  beams). A further 120 single-bit mutants of the forward select, the
+  write-back register and the beam window were run by hand on the RTL
+  before the select copies: 114 were caught, one more (a configuration
   packet opening a window) is caught by the `config` run's check since
   then, and five survive as unobservable: a forward request for a group not
-  being read, the functional enable in the held flag, the window not cleared
-  on BIST (it runs out inside the sweep), the window loaded on capture
-  rather than release (its last load is at release), and the cell table's
-  closing bypass, which the beam window makes redundant.
-- The views were loaded back in OpenROAD on R2's database only
+  being read, the functional enable in the held flag, the window not
+  cleared on BIST (it runs out inside the sweep), the window loaded on
+  capture rather than release (its last load is at release), and the cell
+  table's closing bypass, which the beam window makes redundant. The
+  survivors of R5's draw were not analysed again.
+- The views were loaded back in OpenROAD on R4's and R2's databases only
   (`runs/views.rst`); no chip-level run has used them.
 
 ## Use
@@ -144,6 +151,7 @@ of the one-lane design.
     make scan-shift  # scan shift through all nine chains of SCAN_DESIGN
     make correlation # estimate against extraction, and stage margins against sign-off
     make views       # hand-off views of the final database into build/ebla_dds/views
+    make drc-extra   # the kit's extra DRC rules on the final GDS, over an hour
     make check-views # the views loaded back, port timing against sign-off's
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so
@@ -162,7 +170,8 @@ The project needs these tools on the path: `signoff` (the project's
 sign-off), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout, Python 3.11 with pytest and NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT` with the OpenROAD flow scripts' platform in `$FLOW_HOME`.
-`.ci/run` installs pytest with pip, or as the Debian package `python3-pytest` where pip refuses the system Python.
+`.ci/run` installs pytest with pip, or as the Debian package `python3-pytest`
+where pip refuses the system Python.
 
 ## Layout of the repository
 
