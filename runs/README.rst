@@ -142,9 +142,9 @@ the placed design area, SRAMs included.
    * - R6
      - ee8c418, ECO on R5's routed database
      - ECO, final and views
-     - +0.194 (flow's extraction)
-     - 0
-     - -0.028 (flow's extraction)
+     - +0.146 (func), -0.344 (shift)
+     - -0.686 (shift)
+     - +0.003
      - 0
      - R5's open nets kept
      - not measured

@@ -146,5 +146,12 @@ the ECO's extraction to the final one).
      - -0.025 ns
      - -0.028 ns
 
-R6 keeps R5's open clock nets, so it cannot sign off. It shows that the
-setup that the reroute lost came from weak drivers on long routed nets.
+``signoff run --only slack,electrical,parasitics`` on R6 gave functional
+setup of +0.146 ns at slow (R5: -0.218 ns), so the setup that R5's reroute
+lost came from weak drivers on long routed nets. Shift-mode setup stays
+failed at -0.344 ns on the same reset path as R5, since R6 keeps R5's clock
+tree and its shared enable cells. Hold passes by 3 ps at fast, and the two
+slew misses remain (``wire27183/A`` at 2.554 ns, driven by an
+``sg13g2_a22oi_1`` whose net the ECO rerouted after its last check). R6
+also keeps R5's open clock nets, so it cannot sign off. The ECO now holds
+slew to 2.25 ns in its own checks (commit 2bad672).

@@ -79,8 +79,10 @@ the DRC run with the kit's extra rules (`make drc-extra`), a clean-checkout
 `make signoff`, and release 1.0.
 
 Run R6 took R5's routed database through the ECO of commit ee8c418, which
-steps up weak drivers on slow paths; its final setup on the flow's
-extraction is +0.194 ns, against R5's -0.170 ns. Run R7 (commit 4129282 and
+steps up weak drivers on slow paths. `signoff run --only
+slack,electrical,parasitics` on it gave functional setup of +0.146 ns at
+slow, against R5's -0.218 ns; shift-mode setup (-0.344 ns), the two slew
+misses and the open nets remain, since R6 keeps R5's clock tree. Run R7 (commit 4129282 and
 later) builds the clock tree again with the default wire rule and with an
 enable cell for each clock gate copy; it had not been signed off when these
 figures were written.
