@@ -107,6 +107,11 @@ cell of its gate, so one ``sg13g2_nand2b_1`` drove the enables of gates
 far apart (130 fF, 1.2 ns of slew). The flow's SDC holds ``scan_mode``, so
 no flow stage sees this path. Each copy now gets its own enable cell.
 
+**Own checks.** ``tests/scan_shift/scan_shift.py`` shifted a marker
+through all nine chains of R5's final netlist (9 passed, 0 failed), and
+``make check-floorplan`` on R5's global placement passed (utilization
+0.5205 in the frozen core, die aspect 1.4948).
+
 **Clock figures.** ``make check-clock`` on R5's final database gave
 2.191 ns of insertion delay and 0.533 ns of skew, within the limits. The
 trunk that those figures measure is open, so they do not count.

@@ -52,7 +52,7 @@ signed off.
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
 | starting utilization | 52% | 52.1% in the frozen core | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | see `runs/r5_copies.rst` | `make scan-shift` |
+| scan shift through all nine chains | every chain | 9 of 9 on R5's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass on the RTL (CI) | `make four-state` |
 | coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage |
 | mutants | as `signoff` requires | 93.3% (control 90.0%) | `signoff run` mutants |
