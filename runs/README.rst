@@ -149,3 +149,13 @@ the placed design area, SRAMs included.
      - R5's open nets kept
      - not measured
      - ``r5_copies.rst``
+   * - R7
+     - 2bad672 flow on R5's placement (56365a7)
+     - GDS, views, whole ``signoff run --record``
+     - +0.150 (func), -0.746 (shift reset bypass)
+     - -1.889 (shift)
+     - +0.122
+     - 0
+     - 0
+     - 4,794,898
+     - ``r7_default_rule.rst``

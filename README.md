@@ -9,9 +9,9 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R5](runs/route.png)
+![Routed layout, run R7](runs/route.png)
 
-The picture shows run R5 after the ECO: the eight SRAMs in two rows with
+The picture shows run R7 after the ECO: the eight SRAMs in two rows with
 their pins facing the channel, the logic in the channel, and the BIST and
 scan buses in the column gaps.
 
@@ -21,41 +21,41 @@ The block moved from two product lanes to one after trial synthesis (run
 S1), at one beam pair per 128 cycles, and its RTL was frozen again at commit
 8c413d9. After run R4 the forward select was copied once for each 32-bit
 word, an RTL change after the freeze that keeps the frozen outline
-(`runs/freeze.rst`). The figures below come from run R5
-(`runs/r5_copies.rst`): the RTL and flow of commit 56365a7 built to GDS and
-views by `make views THREADS=8`, and a whole `signoff run` on that
-database, unless the row names another source. **The block is not signed
-off**: `signoff run` fails on setup slack in both modes, the slew check,
-LVS, routing and parasitics (11 open nets under the clock wire rule), and
-its record. Runs R6 and R7 (below) address these misses; R7 has not been
-signed off.
+(`runs/freeze.rst`). The figures below come from run R7
+(`runs/r7_default_rule.rst`): the RTL and placement of commit 56365a7 with
+the flow of commit 2bad672 (unchanged since, records aside), built to GDS
+and views by `make views THREADS=8`, and a whole `signoff run --record` on
+that database, unless the row names another source. **The block is not
+signed off**: `signoff run` fails on the reset bypass in shift mode alone
+(setup and recovery against the reset ports' 11.76 ns bound). Every other
+check passes.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | -0.218 ns, 2 endpoints (`bist_sel` to `bist_dout`) | `signoff run` slack, fails |
-| hold, func and shift, all corners | WNS >= 0 | +0.005 ns at fast | `signoff run` slack |
-| shift mode setup | WNS >= 0 at 25 MHz | -0.281 ns, 2 endpoints (reset bypass to a clock gate copy's enable) | `signoff run` slack, fails |
-| slew and capacitance | Liberty and SDC limits | 2 slew misses at slow (worst 2.543 ns against 2.507 ns), no capacitance miss | `signoff run` electrical, fails |
-| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.279 ns | `signoff run` |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.150 ns | `signoff run` slack |
+| hold, func and shift, all corners | WNS >= 0 | +0.122 ns | `signoff run` slack |
+| shift mode, reset bypass | within 11.76 ns of the reset ports | setup -0.746 ns (8 endpoints), recovery -0.342 ns (44 endpoints) | `signoff run` slack, fails |
+| slew and capacitance | Liberty and SDC limits | no miss; worst capacitance 292.7 fF against 300 fF | `signoff run` electrical |
+| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.243 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.041% | `signoff run` ir |
-| DRC | clean | clean, main rules (extra rules not run) | `signoff run` drc |
-| LVS | clean | 11 open nets, the clock trunk among them | `signoff run` lvs, fails |
-| antennas | clean | clean | `signoff run` antenna |
-| RC of estimate against extraction | within 10% per layer | not measured on R5; R4 failed on Metal3 and TopMetal1, and R5 uses the fit from R4 | `make correlation` |
-| global-route setup against extracted | within 0.3 ns | -0.275 ns at global route against -0.600 ns on the routed extraction, 0.325 ns apart (stage logs) | stage logs; `make correlation` not run |
-| stage margins | loss within each stage's margin | placement +0.528 ns and clock tree +0.426 ns against -0.218 ns at sign-off: both lose more than their margins of 0.5 and 0.4 ns | stage logs; `make correlation` not run |
-| power | | 38.21 mW on the workload run | `signoff run` power |
+| DRC | clean | clean, main rules (extra rules not run on R7) | `signoff run` drc |
+| LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
+| RC of estimate against extraction | within 10% per layer | Metal2 to Metal5 within 2%; TopMetal1 resistance 0.812 | `flow/correlation.py`, fails |
+| global-route setup against extracted | within 0.3 ns | -0.327 ns against sign-off's +0.150 ns, 0.477 ns apart | `flow/stage_slack.py`, fails |
+| stage margins | loss within each stage's margin | pass at placement, clock tree and global route | `flow/stage_slack.py` |
+| power | | 38.52 mW on the workload run | `signoff run` power |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.191 ns, extracted, on a layout whose trunk is open, so not counted (R4: 2.979 ns) | `make check-clock` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.533 ns, on the same layout | `make check-clock` |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.641 ns, extracted | `flow/check_clock.tcl` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns, extracted | `flow/check_clock.tcl` |
 | cells | about 32,000 | 33,001 synthesized | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.1% in the frozen core | `make check-floorplan` |
+| starting utilization | 52% | 52.1% in the frozen core (R5's placement) | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on R5's final netlist | `tests/scan_shift/scan_shift.py` |
+| scan shift through all nine chains | every chain | 9 of 9 on R7's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass on the RTL (CI) | `make four-state` |
+| hand-off views loaded back | port timing as sign-off | pass on R7's views | `flow/check_views.py` |
 | coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage |
-| mutants | as `signoff` requires | 93.3% (control 90.0%) | `signoff run` mutants |
+| mutants | as `signoff` requires | 90.0% (control 90.0%) | `signoff run` mutants |
 
 ## Status
 
@@ -64,28 +64,18 @@ to 14); the first full pass of the two-lane design (run R2); the move to one
 lane with its 128-cycle beam window, write-back registers and forward select;
 the testbench sections of the one-lane review (rows 15 to 19); the RTL
 freeze; the one-lane floorplan and placement (run P3); the hand-off view
-scripts with their load-back check; and the integration notes. Since R4,
-R4's setup miss on the forward select, its Metal5 spacing errors and its
-capacitance misses are gone in R5.
+scripts with their load-back check; and the integration notes. Since R4:
+functional setup (forward select copies, the ECO's slow-driver step-up),
+the electrical check, Metal5 spacing (clock nets on the default rule), the
+clock insertion delay (clock gate copies), and the stage margins.
 
-Open, each listed in `signoff/pending` with its figure: setup slack in the
-functional mode (BIST read path) and in shift mode (reset bypass to a
-clock gate copy's enable), two slew misses, the 11 open nets of R5's clock
-rule (LVS, routing, parasitics), the sign-off record, and the clock
-insertion delay, whose R5 figure does not count. Also open: the per-layer RC
-fit and the stage margins, not measured again after R4
-(`runs/correlation.rst`), the plan's unit positions (left out, see below),
-the DRC run with the kit's extra rules (`make drc-extra`), a clean-checkout
-`make signoff`, and release 1.0.
-
-Run R6 took R5's routed database through the ECO of commit ee8c418, which
-steps up weak drivers on slow paths. `signoff run --only
-slack,electrical,parasitics` on it gave functional setup of +0.146 ns at
-slow, against R5's -0.218 ns; shift-mode setup (-0.344 ns), the two slew
-misses and the open nets remain, since R6 keeps R5's clock tree. Run R7 (commit 4129282 and
-later) builds the clock tree again with the default wire rule and with an
-enable cell for each clock gate copy; it had not been signed off when these
-figures were written.
+Open, each listed in `signoff/pending` with its figure: the reset bypass in
+shift mode (setup and recovery), and two figures of the correlation record
+(TopMetal1 resistance, global-route setup against sign-off). Also open: the
+plan's unit positions (left out, see below), the DRC run with the kit's
+extra rules on the database that signs off (`make drc-extra`; it was
+started on R5's layout), a clean-checkout `make signoff`, and release 1.0.
+Runs R5 and R6 (`runs/r5_copies.rst`) record the steps between R4 and R7.
 
 ## Known weaknesses
 
@@ -104,11 +94,13 @@ figures were written.
   underrated and the resizer's repair left alone. The ECO's slow-driver
   step-up (R6) mends them after routing, at the cost of a larger reroute
   (1,235 nets).
-- Hold at the fast corner passes by 5 ps in R5; the flow's own final
-  extraction reads -0.025 ns there, on SRAM data inputs behind the held
-  write-back registers.
-- The global route needed 18 minutes of congestion iterations in R5, and
-  detailed routing used all five rounds of antenna repair for one net.
+- The reset bypass of shift mode is not timed by the flow, whose SDC
+  holds `scan_mode`, so no stage builds the core reset tree for the reset
+  ports' 11.76 ns bound; R7 misses it by 0.746 ns. The clock gate copies
+  and their enable cells add loads to that tree after it was built.
+- The global route needed 18 minutes of congestion iterations in R5 (5
+  minutes in R7), and detailed routing used all five rounds of antenna
+  repair in both R5 and R7; a sixth would have stopped the stage.
 - The hold delay cells that the global-route stage adds on placement
   parasitics (the repair on global-route parasitics did not end in 25
   minutes) can land on long nets; the ECO buffers them once extracted.
@@ -119,9 +111,11 @@ figures were written.
 - Antennas are judged by `check_antennas` on the technology LEF. The
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
-- The per-layer RC of the estimate was fitted again to R4; R5 has not been
-  compared with extraction by `make correlation`. The placement estimate
-  per um was not fitted again.
+- The per-layer RC of the estimate, fitted to R4, holds within 2% on
+  Metal2 to Metal5 in R7, but TopMetal1's resistance is 19% under the
+  extraction. The placement estimate per um was not fitted again.
+- The clock insertion delay of R7 (2.641 ns) keeps 0.059 ns of margin,
+  short of the 0.15 ns aimed at; the skew keeps 0.204 ns.
 - Mutants left alive by `signoff run` (default draw: 2, 8, 9, 96, 98 on
   R4) are analysed as unobservable at the ports with legal inputs: FIFO
   flush and read-pointer synchronizer flags left unreset (both settle
@@ -137,9 +131,10 @@ figures were written.
   cleared on BIST (it runs out inside the sweep), the window loaded on
   capture rather than release (its last load is at release), and the cell
   table's closing bypass, which the beam window makes redundant. The
-  survivors of R5's draw were not analysed again.
-- The views were loaded back in OpenROAD on R4's and R2's databases only
-  (`runs/views.rst`); no chip-level run has used them.
+  survivors of the draws of R5 and R7 were not analysed again.
+- The views were loaded back in OpenROAD on R2's, R4's and R7's
+  databases (`runs/views.rst` holds R2 and R4); no chip-level run has used
+  them.
 
 ## Use
 
