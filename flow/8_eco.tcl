@@ -234,6 +234,11 @@ for { set round 1 } { $round <= 4 && [electrical_violations] > 0 } { incr round 
 if { [electrical_violations] > 0 } {
   repair_design -slew_margin 10 -cap_margin 10
 }
+# The flow holds scan_mode low, but in shift mode it takes the reset pins past
+# their synchronizers into the reset tree, which the SDC bounds by one clk_core
+# period from the ports. The setup steps below open that path too. Run R7
+# missed it by 0.746 ns at sign-off.
+set_case_analysis 1 [get_ports scan_mode]
 for { set round 1 } { $round <= 4 } { incr round } {
   set drivers [slow_drivers]
   if { [llength $drivers] == 0 } {
@@ -241,15 +246,18 @@ for { set round 1 } { $round <= 4 } { incr round } {
   }
   utl::info FLW 92 "[step_up $drivers] slow drivers on setup paths stepped up or buffered, round $round"
 }
+set_case_analysis 0 [get_ports scan_mode]
 if { $hold < $::env(ECO_HOLD_MARGIN) } {
   unset_dont_use $::kit_cells_hold
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
   set_dont_use $::kit_cells_hold
   repair_design -slew_margin 10 -cap_margin 10
 }
+set_case_analysis 1 [get_ports scan_mode]
 if { [worst_slack max slow] < $::env(ECO_SETUP_MARGIN) } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
+set_case_analysis 0 [get_ports scan_mode]
 set ripped [settle_changes $before $masters]
 global_route -end_incremental
 
