@@ -23,7 +23,7 @@ S1), at one beam pair per 128 cycles, and its RTL was frozen again at commit
 word, an RTL change after the freeze that keeps the frozen outline
 (`runs/freeze.rst`). The figures below come from run R7
 (`runs/r7_default_rule.rst`): the RTL and placement of commit 56365a7 with
-the flow of commit 2bad672 (unchanged since, records aside), built to GDS
+the flow of commit 2bad672, built to GDS
 and views by `make views THREADS=8`, and a whole `signoff run --record` on
 that database, unless the row names another source. **The block is not
 signed off**: `signoff run` fails on the reset bypass in shift mode alone
@@ -76,6 +76,11 @@ plan's unit positions (left out, see below), the DRC run with the kit's
 extra rules on the database that signs off (`make drc-extra`; it was
 started on R5's layout), a clean-checkout `make signoff`, and release 1.0.
 Runs R5 and R6 (`runs/r5_copies.rst`) record the steps between R4 and R7.
+
+The committed flow differs from R7's in one step: since commit 5524798 the
+ECO's slow-driver step-up and setup repair run with `scan_mode` at 1, so
+that they see and repair the reset bypass of shift mode. Run R8 applies it
+to R7's routed database; its result is not in these figures.
 
 ## Known weaknesses
 
