@@ -1,0 +1,18 @@
+DRC with the kit's extra rules
+==============================
+
+Routine sign-off runs leave the kit's extra DRC rules out
+(``[decks] extra_rules = false`` in ``signoff/ebla_dds.toml``), as a release
+run does above 10,000 cells, because they take over an hour on this die.
+``make drc-extra`` runs them through ``signoff/ebla_dds_extra.toml`` with
+``--only drc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Time
+     - Result
+   * - run R5's final GDS
+     - 5,120 s
+     - fail on rule M5.d alone (Metal5 minimum area of 0.144 um2), 14 places; these are the 14 short Metal5 pieces of clock nets that sign-off's routing check also found under R5's double-spacing clock rule, which R7 no longer uses. Density was not checked.
