@@ -159,3 +159,13 @@ the placed design area, SRAMs included.
      - 0
      - 4,794,898
      - ``r7_default_rule.rst``
+   * - R8
+     - 5524798 ECO on R7's routed database
+     - ECO, GDS, views, whole ``signoff run --record``
+     - +0.158 (func), -0.091 (shift reset bypass)
+     - -0.124 (shift)
+     - +0.129
+     - 0
+     - 0
+     - not measured
+     - ``r7_default_rule.rst``

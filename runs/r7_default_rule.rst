@@ -110,3 +110,66 @@ was built, and the miss grew to 0.746 ns with the recovery checks failing as
 well. The cause is that the flow never sees the bypass; the next step is to
 time the reset ports' bound in the flow with ``scan_mode`` free on the
 reset path.
+
+Run R8: the ECO with the reset bypass open
+------------------------------------------
+
+Run R8 took R7's routed database (``8_drt.odb``) through the ECO of commit
+5524798, in a build folder of its own. The ECO's slow-driver step-up and
+setup repair now run with ``scan_mode`` at 1, which opens the reset bypass
+of shift mode; hold repair keeps the functional value. The rest of the ECO
+is R7's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - R7
+     - R8
+   * - slow drivers stepped up or buffered
+     - 91, then 4
+     - 108, then 6
+   * - endpoints below the setup margin before the resizer's repair
+     - 
+     - 1, repaired to +0.201 ns
+   * - nets rerouted
+     - 1,357
+     - 1,387
+   * - final, flow's extraction
+     - setup +0.150 ns, hold +0.089 ns
+     - setup +0.158 ns, hold +0.094 ns
+
+``signoff run --record`` in a clean clone of commit f31511c whose build
+folder was R8's gave SIGNOFF FAIL on one item and wrote
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R7
+     - R8
+   * - setup, shift, slow (reset bypass)
+     - -0.746 ns, 8 endpoints
+     - -0.091 ns, 2 endpoints (``rst_core_n`` to ``u_group2.u_held_gate.u_cell_copy_2/GATE``)
+   * - recovery, shift, slow (reset bypass)
+     - -0.342 ns, 44 endpoints
+     - pass
+   * - setup, func, slow
+     - +0.150 ns
+     - +0.158 ns
+   * - hold, worst of all corners and modes
+     - +0.122 ns
+     - +0.129 ns
+   * - every other check
+     - pass (lock N/A in the clone)
+     - pass (lock N/A in the clone)
+
+The ECO left the reset path above its 0.2 ns margin on its own extraction,
+and the reroute after it lost 0.29 ns there. Own checks on R8:
+``flow/check_clock.tcl`` passes (insertion delay 2.640 ns, skew 0.395 ns);
+``tests/scan_shift/scan_shift.py`` passes on all nine chains;
+``flow/check_views.py`` passes on R8's views; ``flow/correlation.py``
+fails on TopMetal1 resistance alone (estimate 0.815 of extracted, Metal2 to
+Metal5 within 2%); ``flow/stage_slack.py`` passes the stage margins and
+fails global-route setup against sign-off (0.485 ns apart).

@@ -9,9 +9,9 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R7](runs/route.png)
+![Routed layout, run R8](runs/route.png)
 
-The picture shows run R7 after the ECO: the eight SRAMs in two rows with
+The picture shows run R8 after the ECO: the eight SRAMs in two rows with
 their pins facing the channel, the logic in the channel, and the BIST and
 scan buses in the column gaps.
 
@@ -21,39 +21,40 @@ The block moved from two product lanes to one after trial synthesis (run
 S1), at one beam pair per 128 cycles, and its RTL was frozen again at commit
 8c413d9. After run R4 the forward select was copied once for each 32-bit
 word, an RTL change after the freeze that keeps the frozen outline
-(`runs/freeze.rst`). The figures below come from run R7
-(`runs/r7_default_rule.rst`): the RTL and placement of commit 56365a7 with
-the flow of commit 2bad672, built to GDS
-and views by `make views THREADS=8`, and a whole `signoff run --record` on
-that database, unless the row names another source. **The block is not
-signed off**: `signoff run` fails on the reset bypass in shift mode alone
-(setup and recovery against the reset ports' 11.76 ns bound). Every other
-check passes.
+(`runs/freeze.rst`). The figures below come from run R8
+(`runs/r7_default_rule.rst`): the RTL and placement of commit 56365a7, the
+clock tree and routes of run R7 (flow of commit 2bad672), and the ECO,
+final database, GDS and views of commit 5524798, whose flow is the one
+committed now; `make views THREADS=8` built them, and a whole
+`signoff run --record` judged them, unless the row names another source.
+**The block is not signed off**: `signoff run` fails on one item, setup in
+shift mode on the reset bypass, by 0.091 ns at two endpoints. Every other
+check passes. No clean-checkout `make signoff` has been run on this flow.
 
 | Target | Limit | Result | Judged by |
 |---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.150 ns | `signoff run` slack |
-| hold, func and shift, all corners | WNS >= 0 | +0.122 ns | `signoff run` slack |
-| shift mode, reset bypass | within 11.76 ns of the reset ports | setup -0.746 ns (8 endpoints), recovery -0.342 ns (44 endpoints) | `signoff run` slack, fails |
-| slew and capacitance | Liberty and SDC limits | no miss; worst capacitance 292.7 fF against 300 fF | `signoff run` electrical |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.158 ns | `signoff run` slack |
+| hold, func and shift, all corners | WNS >= 0 | +0.129 ns | `signoff run` slack |
+| shift mode, reset bypass | within 11.76 ns of the reset ports | setup -0.091 ns (2 endpoints); recovery passes | `signoff run` slack, fails |
+| slew and capacitance | Liberty and SDC limits | no miss; worst capacitance 292.8 fF against 300 fF | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.243 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.041% | `signoff run` ir |
-| DRC | clean | clean, main rules (extra rules not run on R7) | `signoff run` drc |
+| DRC | clean | clean, main rules; extra rules see `runs/drc_extra.rst` | `signoff run` drc |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
-| RC of estimate against extraction | within 10% per layer | Metal2 to Metal5 within 2%; TopMetal1 resistance 0.812 | `flow/correlation.py`, fails |
-| global-route setup against extracted | within 0.3 ns | -0.327 ns against sign-off's +0.150 ns, 0.477 ns apart | `flow/stage_slack.py`, fails |
+| RC of estimate against extraction | within 10% per layer | Metal2 to Metal5 within 2%; TopMetal1 resistance 0.815 | `flow/correlation.py`, fails |
+| global-route setup against extracted | within 0.3 ns | -0.327 ns against sign-off's +0.158 ns, 0.485 ns apart | `flow/stage_slack.py`, fails |
 | stage margins | loss within each stage's margin | pass at placement, clock tree and global route | `flow/stage_slack.py` |
-| power | | 38.52 mW on the workload run | `signoff run` power |
+| power | | 38.51 mW on the workload run | `signoff run` power |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.641 ns, extracted | `flow/check_clock.tcl` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns, extracted | `flow/check_clock.tcl` |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.640 ns, extracted | `flow/check_clock.tcl` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.395 ns, extracted | `flow/check_clock.tcl` |
 | cells | about 32,000 | 33,001 synthesized | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
 | starting utilization | 52% | 52.1% in the frozen core (R5's placement) | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on R7's final netlist | `tests/scan_shift/scan_shift.py` |
+| scan shift through all nine chains | every chain | 9 of 9 on R8's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass on the RTL (CI) | `make four-state` |
-| hand-off views loaded back | port timing as sign-off | pass on R7's views | `flow/check_views.py` |
+| hand-off views loaded back | port timing as sign-off | pass on R8's views | `flow/check_views.py` |
 | coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage |
 | mutants | as `signoff` requires | 90.0% (control 90.0%) | `signoff run` mutants |
 
@@ -67,20 +68,17 @@ freeze; the one-lane floorplan and placement (run P3); the hand-off view
 scripts with their load-back check; and the integration notes. Since R4:
 functional setup (forward select copies, the ECO's slow-driver step-up),
 the electrical check, Metal5 spacing (clock nets on the default rule), the
-clock insertion delay (clock gate copies), and the stage margins.
+clock insertion delay (clock gate copies), the stage margins, and the
+recovery checks of the reset bypass.
 
-Open, each listed in `signoff/pending` with its figure: the reset bypass in
-shift mode (setup and recovery), and two figures of the correlation record
+Open, each listed in `signoff/pending` with its figure: setup on the reset
+bypass in shift mode (-0.091 ns), and two figures of the correlation record
 (TopMetal1 resistance, global-route setup against sign-off). Also open: the
 plan's unit positions (left out, see below), the DRC run with the kit's
-extra rules on the database that signs off (`make drc-extra`; it was
-started on R5's layout), a clean-checkout `make signoff`, and release 1.0.
-Runs R5 and R6 (`runs/r5_copies.rst`) record the steps between R4 and R7.
-
-The committed flow differs from R7's in one step: since commit 5524798 the
-ECO's slow-driver step-up and setup repair run with `scan_mode` at 1, so
-that they see and repair the reset bypass of shift mode. Run R8 applies it
-to R7's routed database; its result is not in these figures.
+extra rules on the database that signs off (`runs/drc_extra.rst`), a
+clean-checkout `make signoff`, and release 1.0. Runs R5 and R6
+(`runs/r5_copies.rst`) and R7 (`runs/r7_default_rule.rst`) record the steps
+between R4 and R8.
 
 ## Known weaknesses
 
@@ -101,8 +99,10 @@ to R7's routed database; its result is not in these figures.
   (1,235 nets).
 - The reset bypass of shift mode is not timed by the flow, whose SDC
   holds `scan_mode`, so no stage builds the core reset tree for the reset
-  ports' 11.76 ns bound; R7 misses it by 0.746 ns. The clock gate copies
-  and their enable cells add loads to that tree after it was built.
+  ports' 11.76 ns bound. The ECO repairs it with `scan_mode` open (R7
+  -0.746 ns, R8 -0.091 ns), but its reroute lost 0.29 ns on that path.
+  The clock gate copies and their enable cells add loads to that tree
+  after it was built.
 - The global route needed 18 minutes of congestion iterations in R5 (5
   minutes in R7), and detailed routing used all five rounds of antenna
   repair in both R5 and R7; a sixth would have stopped the stage.
@@ -117,10 +117,10 @@ to R7's routed database; its result is not in these figures.
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
 - The per-layer RC of the estimate, fitted to R4, holds within 2% on
-  Metal2 to Metal5 in R7, but TopMetal1's resistance is 19% under the
+  Metal2 to Metal5 in R7 and R8, but TopMetal1's resistance is 19% under the
   extraction. The placement estimate per um was not fitted again.
-- The clock insertion delay of R7 (2.641 ns) keeps 0.059 ns of margin,
-  short of the 0.15 ns aimed at; the skew keeps 0.204 ns.
+- The clock insertion delay of R8 (2.640 ns) keeps 0.060 ns of margin,
+  short of the 0.15 ns aimed at; the skew keeps 0.205 ns.
 - Mutants left alive by `signoff run` (default draw: 2, 8, 9, 96, 98 on
   R4) are analysed as unobservable at the ports with legal inputs: FIFO
   flush and read-pointer synchronizer flags left unreset (both settle
@@ -137,7 +137,7 @@ to R7's routed database; its result is not in these figures.
   capture rather than release (its last load is at release), and the cell
   table's closing bypass, which the beam window makes redundant. The
   survivors of the draws of R5 and R7 were not analysed again.
-- The views were loaded back in OpenROAD on R2's, R4's and R7's
+- The views were loaded back in OpenROAD on R2's, R4's, R7's and R8's
   databases (`runs/views.rst` holds R2 and R4); no chip-level run has used
   them.
 
