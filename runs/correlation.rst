@@ -11,6 +11,45 @@ that stage to sign-off must stay within it. The block is not signed off, so
 the figures below are those of run R4, the one-lane design, and of run R2,
 the two-lane design, for comparison.
 
+Run R8
+------
+
+Run R8 (``runs/r7_default_rule.rst``) is the best routed database. It uses
+the per-layer fit of R4 and the stage margins set from R4's losses.
+``flow/correlation.py`` on R8's final database (typical corner, 12,206 routed
+signal nets over 100 um)::
+
+  layer            est R       ext R  R ratio       est C       ext C  C ratio  result
+  Metal2      4.3600e-04  4.3890e-04    0.993  1.1600e-04  1.1664e-04    0.995    pass
+  Metal3      4.4300e-04  4.4332e-04    0.999  1.7400e-04  1.7051e-04    1.020    pass
+  Metal4      4.3600e-04  4.3499e-04    1.002  1.5200e-04  1.5181e-04    1.001    pass
+  Metal5      4.4300e-04  4.4334e-04    0.999  2.0500e-04  2.0928e-04    0.980    pass
+  TopMetal1   1.0400e-05  1.2765e-05    0.815  1.2100e-04  1.2797e-04    0.946    FAIL
+
+The fit of R4 holds within 2% on Metal2 to Metal5. TopMetal1's resistance
+is 19% under the extraction; the fit that R8 gives (1.28e-5 kohm/um) has
+not been written into ``flow/kit.py``, since no run could then try it.
+
+``flow/stage_slack.py`` with R8's whole sign-off run::
+
+  sign-off, extracted: setup 0.158 ns at slow, hold 0.129 ns
+
+  stage            setup    lost  margin    hold    lost  margin  result
+  placement        0.050  -0.108   0.500  -0.471  -0.600   0.000    pass
+  clock tree       0.426   0.268   0.400   0.099  -0.030   0.100    pass
+  global route    -0.327  -0.485   0.100   0.094  -0.035   0.150    pass
+
+  global-route setup WNS against extracted: 0.485 ns apart, limit 0.3 ns, FAIL
+
+The placement row reads the last slack that the placement stages log (the
+stitch stage's), not the 0.528 ns that the placement report gives. The
+global-route figure (-0.327 ns, one endpoint) lies 0.485 ns under
+sign-off's, because the ECO repairs after it. Against the flow's own
+extraction of the routed database before the ECO (-0.909 ns in R7), the
+global-route estimate was 0.582 ns optimistic.
+
+The sections below hold the figures of R4 and R2.
+
 Per-layer RC
 ------------
 
