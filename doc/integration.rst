@@ -8,8 +8,14 @@ them. The chip carries one instance. The block routes on Metal1 to TopMetal1 and
 its supply from the chip's power grid on TopMetal2. What is seen at the ports
 is specified in the Ebla-DDS interface document, and the floorplan and clock
 tree in the Ebla-DDS specification. The block is not yet signed off. The
-figures of layout, clock and power below come from run R4, the best routed
-database, whose open items are listed in the run records.
+figures of layout, clock and power in the tables below come from run R4.
+Run R8 has since become the best routed database, with one sign-off item
+open (setup on the reset bypass in shift mode, -0.091 ns). Its figures are
+a ``clk_core`` insertion delay of 2.640 ns and a skew of 0.395 ns at the
+slow corner, mean ``clk_core`` arrivals of 2.381 ns (slow) and 1.072 ns
+(fast), mean ``clk_out`` arrivals of 1.046 ns and 0.469 ns, a static IR drop
+of 0.0415% and 38.51 mW on the workload run. The tables take R8's figures
+once the block signs off.
 
 Outline and pins
 ----------------
