@@ -16,3 +16,6 @@ run does above 10,000 cells, because they take over an hour on this die.
    * - run R5's final GDS
      - 5,120 s
      - fail on rule M5.d alone (Metal5 minimum area of 0.144 um2), 14 places; these are the 14 short Metal5 pieces of clock nets that sign-off's routing check also found under R5's double-spacing clock rule, which R7 no longer uses. Density was not checked.
+   * - run R7's final GDS
+     - 4,821 s
+     - pass (3 of 3 items); density was not checked. R8 differs from R7 only in the ECO's changes and their reroute, and was not run with the extra rules.

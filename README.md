@@ -39,7 +39,7 @@ check passes. No clean-checkout `make signoff` has been run on this flow.
 | slew and capacitance | Liberty and SDC limits | no miss; worst capacitance 292.8 fF against 300 fF | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.243 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.041% | `signoff run` ir |
-| DRC | clean | clean, main rules; extra rules see `runs/drc_extra.rst` | `signoff run` drc |
+| DRC | clean | clean, main rules; the extra rules pass on R7's layout and were not run on R8's (`runs/drc_extra.rst`) | `signoff run` drc, `make drc-extra` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer | Metal2 to Metal5 within 2%; TopMetal1 resistance 0.815 | `flow/correlation.py`, fails |
 | global-route setup against extracted | within 0.3 ns | -0.327 ns against sign-off's +0.158 ns, 0.485 ns apart | `flow/stage_slack.py`, fails |
