@@ -109,10 +109,11 @@ between R4 and R8.
 - The hold delay cells that the global-route stage adds on placement
   parasitics (the repair on global-route parasitics did not end in 25
   minutes) can land on long nets; the ECO buffers them once extracted.
-- The kit's extra DRC rules were left out of routine runs
+- The kit's extra DRC rules are left out of routine runs
   (`[decks] extra_rules = false`), as a release run leaves them out above
-  10,000 cells; `make drc-extra` runs them and has not been run. Density
-  was not checked and the block has no metal fill.
+  10,000 cells; `make drc-extra` ran them on R5's layout (14 minimum-area
+  errors of R5's clock rule) and R7's (pass), not on R8's. Density was not
+  checked and the block has no metal fill.
 - Antennas are judged by `check_antennas` on the technology LEF. The
   SRAMs' LEF carries no antenna figures, and the kit's stricter antenna
   deck was not run on the GDS.
