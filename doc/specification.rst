@@ -418,7 +418,7 @@ clock gate whose registers spread over more than 400 um in x or y, about
 the size of a register tap's region, and gives each copy the registers of
 one part, halved by position until each part fits. Each copy has the same
 enable and test enable as its gate, so the gated registers keep their
-function. Applied to R4's placed database, the copies alone moved the
+function. Applied to R4's placed database (a probe recorded with run R5), the copies alone moved the
 latest sink before extraction from 3.077 ns to 2.505 ns. Run R5, with the
 copies and the estimate's capacitance fitted again (higher on Metal3 and
 TopMetal1), made 94 copies and gave 2.718 ns before extraction.

@@ -129,6 +129,16 @@ the placed design area, SRAMs included.
      - 0
      - 4,771,801
      - ``r4_one_lane.rst``
+   * - probes
+     - 8437dcc on R4's databases
+     - clock stage; the ECO's step-up without routing
+     - +0.410 (clock stage)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - not measured
+     - ``r5_copies.rst``
    * - R5
      - 56365a7
      - GDS, views, whole ``signoff run``

@@ -24,6 +24,26 @@ R4's misses:
 
 The outline is the frozen one (``runs/freeze.rst``).
 
+Probes on R4's databases
+------------------------
+
+Two of these changes were first tried on R4's databases, each in a scratch
+build folder with the flow of commit 8437dcc and R4's kit set-up, before
+run R5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Input
+     - Result
+   * - clock stage (``flow/6_cts.tcl``) with the clock gate copies, 4 threads
+     - R4's ``5_3_stitch.odb``
+     - 93 copies; latest sink before extraction 2.505 ns (R4: 3.077 ns), earliest 2.343 ns; setup +0.410 ns and hold +0.100 ns after the stage's repair
+   * - the ECO's first steps (extracted parasitics, driver step-up with output buffers), no routing
+     - R4's ``8_drt.odb`` and its SPEF
+     - 27 drivers stepped up or buffered in one round; 37 slew and capacitance misses before, none after
+
 Stages of R5
 ------------
 

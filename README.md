@@ -48,12 +48,12 @@ check passes. No clean-checkout `make signoff` has been run on this flow.
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
 | `clk_core` insertion delay | <= 2.7 ns at slow | 2.640 ns, extracted | `flow/check_clock.tcl` |
 | `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.395 ns, extracted | `flow/check_clock.tcl` |
-| cells | about 32,000 | 33,001 synthesized | `runs/freeze.rst`, `signoff run` size |
+| cells | about 32,000 | 33,001 synthesized (commit 56365a7, as R5 to R8) | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.1% in the frozen core (R5's placement) | `make check-floorplan` |
-| outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
+| starting utilization | 52% | 52.1% in the frozen core (R5's placement, shared by R7 and R8) | `make check-floorplan` |
+| outline aspect | 1.5:1 | 1.495:1 (die, R5's placement) | `make check-floorplan` |
 | scan shift through all nine chains | every chain | 9 of 9 on R8's final netlist | `tests/scan_shift/scan_shift.py` |
-| four-state simulation | no unknown control output after reset | pass on the RTL (CI) | `make four-state` |
+| four-state simulation | no unknown control output after reset | pass on the RTL, in CI of a clean clone of commit 8e9f6d8 | `make four-state` |
 | hand-off views loaded back | port timing as sign-off | pass on R8's views | `flow/check_views.py` |
 | coverage | 90% of lines and branches | 99.7% and 96.4% | `signoff run` coverage |
 | mutants | as `signoff` requires | 90.0% (control 90.0%) | `signoff run` mutants |
