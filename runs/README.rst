@@ -506,7 +506,37 @@ Run table
      - ``r19_release.rst``, ``r22_reports/``
    * - R23
      - f69f18d (R22's record commit) clean clone from an empty folder, ``make signoff THREADS=8``
-     - running at the time of the record; equal to R22 up to global route's antenna repair
+     - cut in detailed routing; equal to R22 up to global route's antenna repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r19_release.rst``
+   * - H1
+     - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
+     - hold paths at fast, estimate against extraction, endpoint by endpoint
+     -
+     -
+     - +0.117 / +0.017
+     -
+     -
+     -
+     - ``r19_release.rst``
+   * - T1
+     - R22's global-route and final databases, ``runs/t1_core_reset.tcl``
+     - the core reset tree's slowest pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r19_release.rst``
+   * - A1
+     - R22's final database, ``runs/a1_antenna_sites.tcl``
+     - what lies at the strict antenna deck's six gate areas
      -
      -
      -

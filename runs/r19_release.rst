@@ -533,23 +533,96 @@ route's antenna repair every figure equalled R22's (placement +0.506 /
 -0.203 ns, clock tree +0.402 / +0.099 ns with 1,510 hold buffers, global
 route's first hold repair 1,915 buffers, +0.071 / +0.084 ns after the
 antenna repair), so R22's layout, made in R19's folder, is the one a clean
-clone makes. R23 was still running when these records were written.
+clone makes. R23 was stopped in detailed routing's main iterations and not
+resumed, since a resumed run is not one in one go; run R24 repeats it.
+
+Probe H1: global route's hold estimate, endpoint by endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/h1_hold_endpoints.tcl`` listed every hold path at the fast corner
+within 0.3 ns of slack on R22's global-route database (7_grt.odb with its
+global-route estimate, which read +0.104 ns setup and +0.117 ns hold, as the
+flow's last FLW 70 line) and on the routed database before the ECO
+(8_drt.odb with its extraction, +0.052 / +0.017 ns): 4,671 and 4,818
+endpoints. ``runs/h1_hold_compare.py`` compared them:
+
+- 146 endpoints lie under the ECO's 0.15 ns margin in the extraction (the
+  ECO's 146), 3 on global routes. None is under 0 ns, 5 are under 0.05 ns
+  and 11 under 0.10 ns. Their global-route slack was 0.117 to 0.272 ns,
+  median 0.162 ns.
+- Global route's hold repair, at the same 0.15 ns margin, leaves 2,211
+  endpoints between 0.15 and 0.20 ns; 108 of them fall under 0.15 ns once
+  extracted.
+- Register to register (4,242 endpoints): the data path's delay is the same
+  (median change 0.000 ns); both clocks arrive about 0.11 ns earlier once
+  extracted (launch -0.114, required -0.112 ns), so slack moves by a median
+  of -0.002 ns, with a 10th to 90th percentile of -0.015 to +0.009 ns; 115
+  of these fall under the margin.
+- Ports to SRAM inputs (89, the BIST ports): the launch clock (the port
+  budget follows the tree) arrives 0.160 ns earlier, the SRAM's capture
+  clock 0.107 ns earlier, so slack drops by a median of 0.059 ns; 23 fall
+  under the margin, among them the worst (``bist_addr[8]`` into group 1's
+  cross SRAM, +0.163 to +0.017 ns).
+
+So the estimate is not biased on register paths; the ECO's count comes from
+the pile of endpoints that global route's repair leaves just at the margin
+the ECO uses again, plus a real 0.06 ns bias on the BIST ports into the
+SRAMs. A global-route hold margin above the ECO's (0.25 ns broke detailed
+routing in R19) or an ECO margin below global route's would shrink it (24
+endpoints lie under 0.12 ns); neither was run, and the flow is unchanged.
+
+Probe T1: the core reset tree's slew after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/t1_core_reset.tcl`` walked the core reset tree on R22's global-route
+database (estimate) and final database (extraction) at the slow corner. At
+global route its worst pin read 0.426 ns (a leaf ``sg13g2_buf_2`` of eight
+loads). On the final database the worst read 0.889 ns, on the input of a
+leaf buffer driven by ``fanout31007``, an ``sg13g2_buf_1`` that the ECO's
+design repair inserted: in the routed database before the ECO, the
+level-one nets ``tree_core_reset_l1_62_net`` and ``tree_core_reset_l1_32_net``
+drove 8 tree buffers each plus 3 and 6 antenna diodes that detailed
+routing's antenna repair had put on them, 11 and 14 loads against
+Liberty's fanout limit of 8. The ECO's ``repair_design`` (10 fanout
+violations, 14 buffers in 11 nets) split them with ``sg13g2_buf_1``,
+chosen without parasitics (EST-0027), which then drive up to 9 loads at
+0.80 to 0.89 ns. The slew is within the limits (2.25 ns in the ECO, 2.507 ns
+in Liberty), but the tree misses its own 0.4 ns target. The flow is unchanged: a fanout limit on the
+tree's upper levels that leaves room for diodes, or a step-up of fanout
+buffers on tree nets in the ECO, was not tried.
+
+Probe A1: the strict antenna deck's sites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/a1_antenna_sites.tcl`` looked up R22's final database at the six
+gate areas of the stricter deck's 32 violations. The four at x 2,218.0 um
+(y 1,804.9 to 1,811.8 um) lie inside group 2's power SRAM, 374 um from its
+west edge and about 40 um above its pin edge, under its ``VSS!`` Metal4
+pin (x 2,216.49 to 2,219.30 um), which the block's Metal5 macro grid joins:
+gates of the SRAM's own layout on the ground net. Why this SRAM alone of
+the eight shows them was not found. The two at x 850.7 um are the gates of
+``hold28291``, an ``sg13g2_dlygate4sd3_1`` hold delay cell on
+``u_group0.held_data[113]`` (3 pins) beside group 0's cross SRAM. The
+kit's deck passes all six; their antenna ratios were not read.
 
 Left open for release 1.3
 -------------------------
 
 - ``make signoff`` again from a clean clone of R22's record commit with an
   empty build folder, which makes the release.
-- The strict antenna deck's 32 violations on R22's GDS (six gate areas,
-  four inside group 2's power SRAM outline, two beside group 0's cross
-  SRAM pins), not traced.
-- The ECO's size: 369 nets rerouted, 146 hold endpoints (R18 61); global
-  route's hold estimate read +0.117 ns where the routed extraction read
-  +0.017 ns, and was not traced endpoint by endpoint.
+- The strict antenna deck's 32 violations on R22's GDS (six gate areas:
+  four on the ground net inside group 2's power SRAM, two on a hold delay
+  cell beside group 0's cross SRAM; probe A1), not mended.
+- The ECO's size: 369 nets rerouted, 146 hold endpoints (R18 61). Probe H1
+  traced it to global route's repair and the ECO using the same 0.15 ns
+  margin, and to a 0.06 ns bias on the BIST ports into the SRAMs; the flow
+  was not changed.
 - Detailed routing's stalls at a few violations (R22: 3 for six iterations
   after the first antenna repair, 27 for three in the ECO), which the flow
   does not bound.
-- The core reset tree's slew at the end (0.889 ns).
+- The core reset tree's slew at the end (0.889 ns): the ECO's fanout
+  repair on level-one nets that antenna diodes took over the fanout limit
+  (probe T1); the flow was not changed.
 - The cause of RSZ-0074 in R16 to R18, which did not come in R22.
 
 New checks, seen to fail
