@@ -524,6 +524,16 @@ Run table
      -
      -
      - ``r19_release.rst``
+   * - H2
+     - R22's routed database, main's ECO and final stages with ``ECO_HOLD_MARGIN=0.10``
+     - ECO and final extraction (11 hold buffers, 103 nets rerouted)
+     - +0.230
+     - 0.000
+     - +0.102
+     -
+     - 0
+     -
+     - ``r19_release.rst``
    * - T1
      - R22's global-route and final databases, ``runs/t1_core_reset.tcl``
      - the core reset tree's slowest pins

@@ -569,7 +569,24 @@ the pile of endpoints that global route's repair leaves just at the margin
 the ECO uses again, plus a real 0.06 ns bias on the BIST ports into the
 SRAMs. A global-route hold margin above the ECO's (0.25 ns broke detailed
 routing in R19) or an ECO margin below global route's would shrink it (24
-endpoints lie under 0.12 ns); neither was run, and the flow is unchanged.
+endpoints lie under 0.12 ns); probe H2 ran the second.
+
+Probe H2: the ECO at a 0.10 ns hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To test H1's reading, main's ``flow/8_eco.tcl`` and ``flow/9_final.tcl``
+ran on copies of R22's routed database and its extraction with
+``ECO_HOLD_MARGIN=0.10`` (global route's margin stays 0.15 ns; four
+threads). The ECO made the same step-ups (1 for the slew miss, 20 and 6
+slow drivers) and the same design repair (14 buffers in 11 nets), found 11
+hold endpoints (R22: 146) and inserted 11 hold buffers, and rerouted 103
+nets (R22: 369). Its route went 1,478, 288, 224, 6, 1, 1 and 0
+violations, and one antenna round took 12 nets; 40 minutes in all. The
+final extraction read +0.230 ns setup and +0.102 ns hold at fast (R22:
++0.229 and +0.150 ns). Sign-off was not run on it. So the ECO's size is
+set by its margin against global route's, at the cost of 0.048 ns of the
+hold margin that the flow keeps; the release keeps 0.15 ns, and the
+change is left for a later release.
 
 Probe T1: the core reset tree's slew after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -615,8 +632,9 @@ Left open for release 1.3
   cell beside group 0's cross SRAM; probe A1), not mended.
 - The ECO's size: 369 nets rerouted, 146 hold endpoints (R18 61). Probe H1
   traced it to global route's repair and the ECO using the same 0.15 ns
-  margin, and to a 0.06 ns bias on the BIST ports into the SRAMs; the flow
-  was not changed.
+  margin, and to a 0.06 ns bias on the BIST ports into the SRAMs; probe H2
+  (the ECO at 0.10 ns) made 11 hold buffers and rerouted 103 nets, with
+  +0.102 ns of hold after extraction. The flow was not changed.
 - Detailed routing's stalls at a few violations (R22: 3 for six iterations
   after the first antenna repair, 27 for three in the ECO), which the flow
   does not bound.
