@@ -583,7 +583,9 @@ hold endpoints (R22: 146) and inserted 11 hold buffers, and rerouted 103
 nets (R22: 369). Its route went 1,478, 288, 224, 6, 1, 1 and 0
 violations, and one antenna round took 12 nets; 40 minutes in all. The
 final extraction read +0.230 ns setup and +0.102 ns hold at fast (R22:
-+0.229 and +0.150 ns). Sign-off was not run on it. So the ECO's size is
++0.229 and +0.150 ns). ``signoff run --only slack`` on that final database
+read +0.277 ns setup and +0.089 ns hold (R22: +0.275 and +0.140 ns); no
+other sign-off check was run on it. So the ECO's size is
 set by its margin against global route's, at the cost of 0.048 ns of the
 hold margin that the flow keeps; the release keeps 0.15 ns, and the
 change is left for a later release.
