@@ -544,6 +544,16 @@ Run table
      -
      -
      - ``r19_release.rst``
+   * - T2
+     - R22's routed database, the ECO's design repair without ``sg13g2_buf_1`` and ``sg13g2_buf_2``, final stage
+     - ECO and final extraction; core reset tree 0.412 ns slew
+     - +0.238
+     - 0.000
+     - +0.150
+     -
+     - 0
+     -
+     - ``r19_release.rst``
    * - A1
      - R22's final database, ``runs/a1_antenna_sites.tcl``
      - what lies at the strict antenna deck's six gate areas

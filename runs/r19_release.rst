@@ -610,6 +610,23 @@ in Liberty), but the tree misses its own 0.4 ns target. The flow is unchanged: a
 tree's upper levels that leaves room for diodes, or a step-up of fanout
 buffers on tree nets in the ECO, was not tried.
 
+Probe T2: the ECO's design repair without single-strength buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scratch copy of ``flow/8_eco.tcl`` barred ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` around its ``repair_design`` alone and ran, with
+``flow/9_final.tcl``, on copies of R22's routed database (four threads,
+margins as R22). The ECO made R22's changes otherwise (146 hold endpoints,
+144 hold buffers, 14 buffers in 11 nets, 369 nets rerouted; route 1,992,
+408, 362, 56, 8, 2, 2, 0, antenna rounds of 22 and 3 nets; 49 minutes). On
+its final database the core reset tree read 8 levels, 0.412 ns of slew and
+2.172 ns of insertion (R22: 0.889 and 2.957 ns), the other trees as R22's;
+the final extraction read +0.238 ns setup and +0.150 ns hold, and
+``signoff run --only slack,electrical`` passed both (+0.285 ns setup,
++0.140 ns hold). Sign-off's electrical check notes that antenna diodes count
+as capacitance and not as fanout, so the fanout misses that the ECO's
+repair mends are the flow's own reading. The change is not in the release.
+
 Probe A1: the strict antenna deck's sites
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -642,7 +659,8 @@ Left open for release 1.3
   does not bound.
 - The core reset tree's slew at the end (0.889 ns): the ECO's fanout
   repair on level-one nets that antenna diodes took over the fanout limit
-  (probe T1); the flow was not changed.
+  (probe T1); with no buffer below ``sg13g2_buf_4`` in that repair it read
+  0.412 ns (probe T2). The flow was not changed.
 - The cause of RSZ-0074 in R16 to R18, which did not come in R22.
 
 New checks, seen to fail
