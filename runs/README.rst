@@ -13,7 +13,7 @@ Releases
 --------
 
 A release is named by the commit at which its run was made. The tags
-``v1.0``, ``v1.1`` and ``v1.2`` mark the same commits in the repository that made
+``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` mark the same commits in the repository that made
 them, but a clone does not always carry tags.
 
 .. list-table::
@@ -41,6 +41,12 @@ them, but a clone does not always carry tags.
      - SIGNOFF PASS (``signoff run --record``); correlation open on
        TopMetal1 capacitance only
      - ``r16_release.rst``, ``r18_worst_paths/``
+   * - 1.3
+     - a42ffc7 (flow of 27cdbfa with the spare cells; record of R22, f69f18d)
+     - R24
+     - SIGNOFF PASS in ``make signoff`` from a clean clone and an empty
+       build folder, record check included; correlation passes
+     - ``r19_release.rst``, ``r22_reports/`` (equal to R24's)
 
 Run table
 ---------
@@ -514,6 +520,16 @@ Run table
      -
      -
      - ``r19_release.rst``
+   * - R24
+     - a42ffc7 clean clone from an empty folder, ``make signoff THREADS=8`` (release 1.3)
+     - signed off: SIGNOFF PASS with the record check; every figure equal to R22's
+     - +0.275 (func), +3.415 (shift)
+     - 0
+     - +0.140
+     - 0
+     - 0
+     - cell area 920,290 (sign-off)
+     - ``r19_release.rst``, ``r22_reports/``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

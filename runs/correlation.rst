@@ -13,6 +13,44 @@ signed off with run R14, whose final database is byte for byte that of R13
 and gives every figure of R11 (``runs/r11_clean.rst``); those of R8, R4 (the
 first one-lane run) and R2 (two lanes) follow for comparison.
 
+Release 1.3 (runs R22 and R24)
+------------------------------
+
+Release 1.3 signs off with run R24 (``runs/r19_release.rst``), whose
+figures equal those of R22 to the last digit. Every part passes, and the
+correlation row of ``signoff/pending`` is closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R24 (release 1.3)
+     - Band
+   * - global-route setup against the routed extraction before the ECO
+     - 0.052 ns (+0.104 against +0.052)
+     - 0.3 ns
+   * - global-route setup against sign-off's
+     - 0.171 ns (+0.104 against +0.275)
+     - 0.3 ns
+   * - capacitance, estimate over extraction (s.e.)
+     - Metal2 0.966 (1.3%), Metal3 0.988 (0.5%), Metal4 1.038 (0.7%),
+       Metal5 0.963 (0.3%), TopMetal1 0.940 (4.1%)
+     - 0.9 to 1.1
+   * - resistance, estimate over extraction (s.e.)
+     - Metal2 0.998 (0.1%), Metal3 0.998 (0.1%), Metal4 1.001 (0.1%),
+       Metal5 0.999 (0.0%), TopMetal1 0.991 (8.7%)
+     - 0.9 to 1.1
+   * - stage margins (setup lost / margin)
+     - placement 0.231 / 0.5, clock tree 0.127 / 0.4, global route -0.171 /
+       0.1 ns; hold within each
+     - pass
+
+TopMetal1's capacitance estimate is 9.39e-5 pF/um, refitted to R16's and
+R18's extraction after probe E4 showed that global route's layer choice
+does not follow it; on R22 and R24 the layer carried 146.5 mm and extracted
+9.99e-5 pF/um. The plan to choose TopMetal1's nets by a rule per net class
+that does not read the estimate was not carried out.
+
 Release 1.1 (runs R15e and R16)
 -------------------------------
 

@@ -536,6 +536,40 @@ antenna repair), so R22's layout, made in R19's folder, is the one a clean
 clone makes. R23 was stopped in detailed routing's main iterations and not
 resumed, since a resumed run is not one in one go; run R24 repeats it.
 
+Run R24: release 1.3
+--------------------
+
+A clean clone of a42ffc7 (R22's record commit f69f18d with records and
+documents only after it) ran ``make signoff THREADS=8`` from an empty build
+folder in one go, from 07:44 to 12:02 (detailed routing 10,191 s, the ECO
+2,108 s). Every FLW 70 line and every repair count equalled R22's:
+placement +0.506 / -0.203 ns, clock tree +0.402 / +0.099 ns, global route
++0.104 / +0.117 ns, detailed routing's violations by iteration as R22's
+(first route clean at its 15th iteration, antenna rounds of 143, 20 and 1
+nets), the routed extraction before the ECO +0.052 / +0.017 ns, the ECO 146
+hold endpoints, 144 hold buffers, 14 design-repair buffers in 11 nets and
+369 nets rerouted, the final extraction +0.229 / +0.150 ns. The final
+netlist and DEF are byte for byte R22's, and the GDS equals R22's in
+content (``runs/gds_compare.py``; the bytes differ in the header's dates),
+so ``make drc-extra`` and ``make antenna-deck`` on R22's GDS stand for
+R24's.
+
+Its ``signoff run`` gave **SIGNOFF PASS**, the record check included (16 of
+16 items against R22's ``runs/signoff.csv``): setup +0.27549 ns, hold
++0.13998 ns, power 40.634 mW, cell area 920,290 um2, 36,166 timed and
+16,662 excepted endpoints, 29 checks passed and lock, frozen, rebuilt,
+levels and faults not applicable (the clone sits beside no lock folder).
+``make signoff`` ended with exit status 0: floorplan, clock (insertion
+2.585 ns, skew 0.308 ns), scan shift (9 of 9 chains), four-state,
+correlation (per-layer table as R22's, TopMetal1 capacitance 0.940 with a
+standard error of 4.1%; global route 0.171 ns from sign-off and 0.052 ns
+from the routed extraction before the ECO; stage margins held), views
+(flat setup +0.275 ns and hold +0.140 ns as sign-off), current density
+(0.1354 of the limit), worst paths (38 endpoints in the window, worst output
+slew 0.615 ns, none over 0.75 ns) and spares (805 cells, 22,917.7 um2,
+farthest register 98.2 um, utilization 56.9%) all passed. Release 1.3 is
+commit a42ffc7, run R24. Its reports equal R22's in ``runs/r22_reports/``.
+
 Probe H1: global route's hold estimate, endpoint by endpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -641,11 +675,9 @@ the eight shows them was not found. The two at x 850.7 um are the gates of
 ``u_group0.held_data[113]`` (3 pins) beside group 0's cross SRAM. The
 kit's deck passes all six; their antenna ratios were not read.
 
-Left open for release 1.3
--------------------------
+Left open after release 1.3
+---------------------------
 
-- ``make signoff`` again from a clean clone of R22's record commit with an
-  empty build folder, which makes the release.
 - The strict antenna deck's 32 violations on R22's GDS (six gate areas:
   four on the ground net inside group 2's power SRAM, two on a hold delay
   cell beside group 0's cross SRAM; probe A1), not mended.

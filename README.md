@@ -11,7 +11,8 @@ SG13G2 at 85 MHz.
 
 ![Routed layout, run R22](runs/r22_route.png)
 
-The picture shows run R22, the layout of the flow with spare cells: the
+The picture shows run R22, the layout of the flow with spare cells, which
+release 1.3's run R24 made again to the last shape: the
 eight SRAMs in two rows with their pins facing the channel, the logic in the
 channel, and the BIST and scan buses in the column gaps. Release 1.2's
 layout (run R18) is `runs/route.png`.
@@ -24,8 +25,12 @@ S1), at one beam pair per 128 cycles, and its RTL was frozen again at commit
 word, an RTL change after the freeze that keeps the frozen outline
 (`runs/freeze.rst`). The RTL is unchanged since.
 
-Releases are named by commit (`runs/README.rst`). **Release 1.2 is commit
-ec2eeed, signed off on run R18**: `make signoff THREADS=8` from a clean clone
+Releases are named by commit (`runs/README.rst`). **Release 1.3 is commit
+a42ffc7, signed off on run R24**: `make signoff THREADS=8` from a clean
+clone of a42ffc7 with an empty build folder, in one go, gave SIGNOFF PASS
+with the record check (against the record of run R22, committed in
+f69f18d) and passed every own check (`runs/r19_release.rst`). Release 1.2
+is commit ec2eeed, signed off on run R18: `make signoff THREADS=8` from a clean clone
 of fd21054 and an empty build folder in one go, and beside its sign-off run
 a `signoff run --record` on the same files, which gave SIGNOFF PASS and
 whose record ec2eeed commits (`runs/r16_release.rst`). `make signoff`
@@ -49,7 +54,7 @@ estimate and stays open. Release 1.2 adds 1 nF of decap cells, placed
 before detailed routing where the static drop is highest. Release 1.2's figures are in `runs/r16_release.rst`
 (`make signoff` at fd21054 and its `signoff run --record`, record ec2eeed).
 
-Release 1.3 is not made yet. Main's flow after release 1.2 adds 805 spare
+Release 1.3's flow adds to release 1.2's 805 spare
 cells for metal-only changes, designed buffer trees for both synchronized
 resets, `scan_en` and `bist_sel`, a drive-strength rule from placement on,
 TopMetal1's capacitance refitted to R16 and R18, decap cells ranked at
@@ -63,22 +68,25 @@ on, every earlier stamp R19's) routed clean and passed every check of
 `signoff run` but the record, which compares with release 1.2's
 `runs/signoff.csv`: cell area 920,290 against 883,900 um2 (spare cells and
 trees), power 40.63 against 38.65 mW, and 16,662 against 16,392 excepted
-endpoints. Every own check of `make signoff` passed on it. The table below
-gives R22's figures (`runs/r19_release.rst`, reports in `runs/r22_reports/`);
-the starting utilization and outline aspect are those of the frozen
-floorplan. Beside it, `signoff run --record` on the same files gave SIGNOFF
+endpoints. Every own check of `make signoff` passed on it (reports in
+`runs/r22_reports/`); the starting utilization and outline aspect in the
+table are those of the frozen floorplan. Beside it, `signoff run --record` on the same files gave SIGNOFF
 PASS with the same figures, and its record (`runs/signoff.csv`) is committed.
-A second `make signoff` from a clean clone of the record's commit and an
-empty build folder (run R23), which makes the release, repeated R22's
-figures exactly up to global route and had not ended at the time of this
-README, so R22 is not yet a release.
+Run R24, `make signoff` from a clean clone of a42ffc7 (the record's commit
+with records and documents after it) and an empty build folder, repeated
+every figure of R22: the same FLW 70 lines and repair counts stage by
+stage, the same final netlist and DEF byte for byte, and a GDS equal in
+content (`runs/gds_compare.py`). Its `signoff run` gave SIGNOFF PASS, the
+record check included, and `make signoff` ended with exit status 0: this
+is release 1.3. The table's figures are R24's, which equal R22's, so the
+reports in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
+An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of d269252 with an empty home folder
-(20 minutes, exit status 0). Later commits change records and documents,
-and two own checks that CI does not run (`flow/antenna_deck.py`,
-`flow/worst_paths.tcl`).
+CI (`.ci/run`) passed on a clean clone of a42ffc7, the release commit, with
+an empty home folder (about 16 minutes, exit status 0). Later commits add
+records and the probe scripts in `runs/`, which CI does not run.
 
-| Target | Limit | Result (run R22, flow of 27cdbfa, record f69f18d) | Judged by |
+| Target | Limit | Result (release 1.3: run R24, `make signoff` at a42ffc7, equal to R22's) | Judged by |
 |---|---|---|---|
 | `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.275 ns | `signoff run` slack |
 | setup, shift (reset bypass included) | WNS >= 0 | +3.415 ns | `signoff run` slack |
@@ -86,16 +94,16 @@ and two own checks that CI does not run (`flow/antenna_deck.py`,
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.123 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.045% (0.538 mV) | `signoff run` ir |
-| DRC | clean | clean, main rules; the kit's extra rules clean on R22's layout (5,587 s) | `signoff run` drc, `make drc-extra` |
-| antennas, kit deck on the GDS | no violation | 0 violations on R22's GDS; the stricter copy finds 32 (six gate areas by the SRAMs), not traced | `make antenna-deck` |
+| DRC | clean | clean, main rules; the kit's extra rules clean on R22's layout, equal to R24's (5,587 s) | `signoff run` drc, `make drc-extra` |
+| antennas, kit deck on the GDS | no violation | 0 violations on R22's GDS (equal to R24's); the stricter copy finds 32 at six gate areas: four on the ground net inside one SRAM's own layout, two on a hold delay cell (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.963 to 1.038, TopMetal1 0.940 (s.e. 4.1%); resistance 0.991 to 1.001 (TopMetal1 s.e. 8.7%) | `flow/correlation.py`, passes |
 | global-route setup against extracted | within 0.3 ns | +0.104 ns: 0.171 ns from sign-off's +0.275 ns, 0.052 ns from the routed extraction before the ECO (+0.052 ns) | `flow/stage_slack.py`, passes |
 | stage margins | loss within each stage's margin | pass at placement (0.231 of 0.5 ns), clock tree (0.127 of 0.4) and global route | `flow/stage_slack.py` |
-| ECO size | flow aim: a clean-up of a few tens of nets | 369 nets rerouted (144 hold buffers for 146 endpoints, 27 drivers stepped up or buffered, 14 buffers of design repair), above the aim | `flow/8_eco.tcl` log |
+| ECO size | flow aim: a clean-up of a few tens of nets | 369 nets rerouted (144 hold buffers for 146 endpoints, 27 drivers stepped up or buffered, 14 buffers of design repair), above the aim; cause in probe H1, 103 nets at a 0.10 ns ECO margin in probe H2 | `flow/8_eco.tcl` log |
 | cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 38 endpoints in the window, worst output slew 0.615 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
 | spare cells | about 2% of the logic, a spare within about 100 um of every register | 805 cells (149 flip-flops, 656 gates), 22,917.7 um2 with their tie cells, farthest register 98.2 um, core utilization 56.9% with them | `make check-spares` |
-| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 8 levels, 4,199 sinks, 0.889 ns, 2.957 ns; output reset 4, 1,379, 0.253 ns, 1.089 ns; `scan_en` 10, 5,449, 0.395 ns; `bist_sel` 3 levels each, up to 0.364 ns and 1.212 ns | `flow/timing_report.tcl` (stage reports) |
+| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 8 levels, 4,199 sinks, 0.889 ns (over its 0.4 ns target: the ECO's fanout repair, probes T1 and T2), 2.957 ns; output reset 4, 1,379, 0.253 ns, 1.089 ns; `scan_en` 10, 5,449, 0.395 ns; `bist_sel` 3 levels each, up to 0.364 ns and 1.212 ns | `flow/timing_report.tcl` (stage reports) |
 | supply current density | within the technology LEF's limits | 0.1354 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
 | power | | 40.63 mW on the workload run | `signoff run` power |
 | decoupling capacitance | | 1,000.0 pF in 26,367 `sg13g2_decap_8` and 3,628 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
@@ -107,7 +115,7 @@ and two own checks that CI does not run (`flow/antenna_deck.py`,
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
 | starting utilization | 52% | 52.05% in the frozen core | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on R22's final netlist | `tests/scan_shift/scan_shift.py` |
+| scan shift through all nine chains | every chain | 9 of 9 on R24's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass | `make four-state` |
 | hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.275 ns and hold +0.140 ns as sign-off; groups 0.128 to 0.664 ns above their own paths | `flow/check_views.py` |
 | coverage | 90% of lines and branches | 99.7% (642 of 644) and 96.4% (243 of 252) | `signoff run` coverage |
@@ -121,7 +129,8 @@ lane with its 128-cycle beam window, write-back registers and forward select;
 the testbench sections of the one-lane review (rows 15 to 19); the RTL
 freeze; the one-lane floorplan and placement (run P3); the hand-off view
 scripts with their load-back check; the integration notes; sign-off of
-release 1.0 (run R14), release 1.1 (run R16) and release 1.2 (run R18). For release 1.1: the
+release 1.0 (run R14), release 1.1 (run R16), release 1.2 (run R18) and
+release 1.3 (run R24). For release 1.1: the
 gap between global route and the routed extraction (0.777 ns in R14, 0.014
 ns in R16) and global route against sign-off (0.339 ns, now 0.260 ns); the
 global-route stage's last repairs after its antenna repair, and the antenna
@@ -134,26 +143,33 @@ each port group with its own path (passes on R16); the correlation target
 running all its parts and failing at the end; releases named by commit.
 Release 1.2: 1 nF of decap cells placed before detailed routing
 (`flow/fill.tcl`), DRC and LVS clean, and the worst paths of its run kept in
-`runs/r18_worst_paths/`. Toward release 1.3, on run R22: 805 spare cells
-with their check (`make check-spares`), designed trees for the resets,
-`scan_en` and `bist_sel`, no output over 0.75 ns within 0.5 ns of the worst
-(`make worst-paths`), the per-layer fit with TopMetal1 at 0.940, decap
-cells ranked at sign-off's feed points, and R22's record.
+`runs/r18_worst_paths/`. Release 1.3 (run R24, equal to R22): 805 spare
+cells with their check (`make check-spares`), designed trees for the
+resets, `scan_en` and `bist_sel`, no output over 0.75 ns within 0.5 ns of
+the worst (`make worst-paths`), the per-layer fit with TopMetal1 at 0.940
+(the correlation record passes, and its pending row is closed), decap
+cells ranked at sign-off's feed points, `make drc-extra` and the kit's
+antenna deck clean on its layout, and `make signoff` from a clean clone
+passing with its record check.
 
-Open, in `signoff/pending`: the correlation record's TopMetal1
-capacitance, 1.118 of its estimate on R16 and R18 with a standard error of 4.0%,
-missed by five runs with distinct changes (R14, E2, E3, R15e, R16;
-`runs/correlation.rst`); refitted after probe E4, it reads 0.940 (s.e. 4.1%)
-on R22 and passes there, and the row stays until a release run repeats it.
-Open for release 1.3 (`runs/r19_release.rst`): a second `make signoff`
-from a clean clone of R22's record commit (run R23, not ended); global
-route's hold estimate (R22's ECO had 146 hold endpoints against R18's 61);
-the core reset tree's final slew (0.889 ns); the strict antenna deck's 32
-violations on R22's GDS; detailed routing's stalls. Also open: the plan's unit positions (see below). Runs R5 to R8 (`runs/r5_copies.rst`,
+`signoff/pending` holds no row. TopMetal1's capacitance, 1.118 of its
+estimate on R16 and R18, reads 0.940 (s.e. 4.1%) after the refit of probe
+E4 on R22 and again on the release run R24; it was not assigned by a rule
+per net class, as planned, since probe E4 showed that global route's layers
+do not follow the estimate (`runs/correlation.rst`, `runs/r19_release.rst`).
+Open after release 1.3 (`runs/r19_release.rst`, each traced but not
+changed in the flow): the ECO's size (369 nets; probe H1 traced it to
+global route and the ECO sharing a 0.15 ns hold margin and to a 0.06 ns
+bias on the BIST ports into the SRAMs, and probe H2 rerouted 103 nets at a
+0.10 ns ECO margin with +0.089 ns of hold at sign-off); the core reset
+tree's final slew (0.889 ns: the ECO's fanout repair with `sg13g2_buf_1`
+on nets that antenna diodes took over the fanout limit, probe T1; 0.412 ns
+without that cell, probe T2); the strict antenna deck's 32 violations
+(probe A1); detailed routing's stalls. Also open: the plan's unit positions (see below). Runs R5 to R8 (`runs/r5_copies.rst`,
 `runs/r7_default_rule.rst`), R9 to R14 (`runs/r11_clean.rst`), E1, R15, E2
 and E3 (`runs/r15_release.rst`), R14b (`runs/r14_worst_paths.rst`) and
 R15e, R15f, R16, R17 and R18 (`runs/r16_release.rst`), and B1, E4, E5,
-P4, D3, D4 and R19 to R23 (`runs/r19_release.rst`) record the steps from
+P4, D3, D4, R19 to R24 and H1, H2, T1, T2 and A1 (`runs/r19_release.rst`) record the steps from
 R4; `runs/README.rst` lists every run with its commit.
 
 ## Known weaknesses
@@ -180,9 +196,14 @@ R4; `runs/README.rst` lists every run with its commit.
   R18) the resizer's design repair in the ECO stopped with
   RSZ-0074 on the scan-enable net of the eight FIFO clock gates, a global
   route that misses pins; the ECO leaves that repair out on that error with
-  a warning (FLW 134). The cause was not traced. In R22, where that net is
-  a leaf of the designed `scan_en` tree, the repair ran (14 buffers in 11
-  nets) and the error did not come; R22's ECO still rerouted 369 nets.
+  a warning (FLW 134). The cause was not traced. In R22 and R24, where that
+  net is a leaf of the designed `scan_en` tree, the repair ran (14 buffers
+  in 11 nets) and the error did not come; their ECO still rerouted 369
+  nets, 146 hold endpoints that global route's repair left at the same
+  0.15 ns margin (probe H1). That repair's 14 buffers are `sg13g2_buf_1`
+  on nets that OpenSTA counts over the fanout limit of 8 with their antenna
+  diodes (sign-off counts diodes as capacitance only), and they leave the
+  core reset tree at 0.889 ns of slew (probes T1 and T2).
 - The ECO's second pass leaves each new or changed net out of the
   extraction and loads it with its global route's capacitance. In R11 and
   R13 it missed 292 of its 702 such nets, whose names hold escaped
@@ -238,10 +259,13 @@ R4; `runs/README.rst` lists every run with its commit.
 - Antennas are judged by `check_antennas` on the technology LEF. The
   SRAMs' LEF carries no antenna figures. `make antenna-deck` (the kit's
   antenna deck and a stricter copy) passes its fault run on a generated
-  inverter; on R22's GDS the kit's deck found no violation, and the stricter
-  copy 32 (six gate areas on Metal2 to TopMetal2: four inside the outline of
-  group 2's power SRAM, two beside group 0's cross SRAM pins), not traced.
-  No released GDS has been through it.
+  inverter; on R22's GDS, equal in content to release 1.3's, the kit's deck
+  found no violation, and the stricter copy 32 (six gate areas on Metal2 to
+  TopMetal2). Probe A1 placed four inside group 2's power SRAM, under its
+  `VSS!` Metal4 pin (gates of the SRAM's own layout on the ground net; why
+  only this SRAM of the eight was not found), and two on the hold delay
+  cell `hold28291` beside group 0's cross SRAM. Their ratios were not read
+  and they are not mended.
 - TopMetal1's extracted capacitance per um follows its estimate: refitted
   from 1.21e-4 to 1.05e-4 pF/um (E2, E3), the layer drew more wire (145 mm
   of 6.43 m in R16, against 30 mm in R14) and extracted 9.39e-5, so the
