@@ -82,9 +82,10 @@ is release 1.3. The table's figures are R24's, which equal R22's, so the
 reports in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
 An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of a42ffc7, the release commit, with
-an empty home folder (about 16 minutes, exit status 0). Later commits add
-records and the probe scripts in `runs/`, which CI does not run.
+CI (`.ci/run`) passed on clean clones of a42ffc7, the release commit, and
+of 620f5a2, which adds the release records, each with an empty home folder
+(about 16 and 14 minutes, exit status 0). Commits after 620f5a2 change
+documents only.
 
 | Target | Limit | Result (release 1.3: run R24, `make signoff` at a42ffc7, equal to R22's) | Judged by |
 |---|---|---|---|
