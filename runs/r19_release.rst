@@ -568,7 +568,11 @@ from the routed extraction before the ECO; stage margins held), views
 (0.1354 of the limit), worst paths (38 endpoints in the window, worst output
 slew 0.615 ns, none over 0.75 ns) and spares (805 cells, 22,917.7 um2,
 farthest register 98.2 um, utilization 56.9%) all passed. Release 1.3 is
-commit a42ffc7, run R24. Its reports equal R22's in ``runs/r22_reports/``.
+commit a42ffc7, run R24. Its reports equal R22's in ``runs/r22_reports/``
+byte for byte; ``runs/r24_reports/make_signoff_excerpt.txt`` holds its
+verdict lines. CI (``.ci/run``) passed on clean clones of a42ffc7 and of
+620f5a2 (the commit with these records) with an empty home folder, in
+about 16 and 14 minutes.
 
 Probe H1: global route's hold estimate, endpoint by endpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

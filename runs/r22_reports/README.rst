@@ -19,3 +19,7 @@ on; ``runs/r19_release.rst``):
 
 ``runs/r22_route.png`` is the stage's own picture of R22's final layout
 (``build/ebla_dds/reports/9_final.png``).
+
+Run R24 (release 1.3, ``make signoff`` from a clean clone of a42ffc7) wrote
+the same six reports byte for byte (compared with ``cmp``); its own
+verdict lines are in ``runs/r24_reports/make_signoff_excerpt.txt``.

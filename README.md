@@ -87,7 +87,7 @@ of 620f5a2, which adds the release records, each with an empty home folder
 (about 16 and 14 minutes, exit status 0). Commits after 620f5a2 change
 documents only.
 
-| Target | Limit | Result (release 1.3: run R24, `make signoff` at a42ffc7, equal to R22's) | Judged by |
+| Target | Limit | Result (release 1.3: run R24, `make signoff` at a42ffc7, equal to R22's; excerpt `runs/r24_reports/`) | Judged by |
 |---|---|---|---|
 | `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.275 ns | `signoff run` slack |
 | setup, shift (reset bypass included) | WNS >= 0 | +3.415 ns | `signoff run` slack |
