@@ -170,26 +170,36 @@ module ebla_async_fifo
     end
   end
 
-  // The write side moves at most two entries in one output cycle. A core reset
-  // moves its pointer back, and the flag of that reset must already block reads
-  // when the step reaches this side.
-  logic [POINTER_BITS-1:0] write_gray_before;
-  logic [POINTER_BITS-1:0] write_step;
+  // Seen from the output side, the write pointer never moves back and never
+  // passes the read pointer by more than the depth. It may move by many
+  // entries at once, as after clk_out has stopped while the core wrote. A core
+  // reset moves it back, and the flag of that reset must already block reads
+  // when the step reaches this side. The check starts one cycle after the
+  // flags fall, once the read pointer of the cycle before is that of open reads.
+  logic [POINTER_BITS-1:0] write_before;
+  logic [POINTER_BITS-1:0] read_before;
+  logic [POINTER_BITS-1:0] filled_before;
+  logic [POINTER_BITS-1:0] filled_now;
+  logic                    open_before;
   logic                    read_reset_seen;
 
   initial read_reset_seen = 1'b0;
 
-  assign write_step = from_gray(write_gray_synced) - from_gray(write_gray_before);
+  assign filled_before = write_before - read_before;
+  assign filled_now = from_gray(write_gray_synced) - read_before;
 
   always @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_reset_seen <= 1'b1;
     end else begin
-      if (read_reset_seen) begin
-        assert ($isunknown(write_step) || write_step <= POINTER_BITS'(2) || read_flush || read_flush_seen)
+      if (read_reset_seen && open_before) begin
+        assert ($isunknown({filled_before, filled_now}) || read_flush || read_flush_seen ||
+                (filled_now >= filled_before && filled_now <= POINTER_BITS'(FIFO_DEPTH)))
           else $error("fifo: write pointer moved back or jumped with reads open");
       end
-      write_gray_before <= write_gray_synced;
+      write_before <= from_gray(write_gray_synced);
+      read_before <= read_pointer;
+      open_before <= !read_flush && !read_flush_seen;
     end
   end
 

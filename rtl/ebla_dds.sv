@@ -68,21 +68,24 @@ module ebla_dds
 
   // BIST
   logic                                bist_enable;
+  logic [2*GROUPS-1:0]                 bist_memory_enable;
   logic                                functional_enable;
   logic                                bist_active;
   logic [2*GROUPS-1:0][MACRO_BITS-1:0] macro_read_data;
 
   ebla_bist_bus u_bist_bus (
-    .clk               (clk_core),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .bist_en           (bist_en),
-    .bist_sel          (bist_sel),
-    .read_data         (macro_read_data),
-    .bist_enable       (bist_enable),
-    .functional_enable (functional_enable),
-    .bist_active       (bist_active),
-    .bist_dout         (bist_dout)
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .bist_en            (bist_en),
+    .bist_men           (bist_men),
+    .bist_sel           (bist_sel),
+    .read_data          (macro_read_data),
+    .bist_enable        (bist_enable),
+    .bist_memory_enable (bist_memory_enable),
+    .functional_enable  (functional_enable),
+    .bist_active        (bist_active),
+    .bist_dout          (bist_dout)
   );
 
   // ingress
@@ -315,7 +318,7 @@ module ebla_dds
     .drain_write         (drain_write[0]),
     .drain_write_address (drain_write_address),
     .bist_enable         (bist_enable),
-    .bist_memory_enable  (bist_men),
+    .bist_memory_enable  (bist_memory_enable),
     .bist_write_enable   (bist_wen),
     .bist_read_enable    (bist_ren),
     .bist_address        (bist_addr),
@@ -343,7 +346,7 @@ module ebla_dds
     .drain_write         (drain_write[1]),
     .drain_write_address (drain_write_address),
     .bist_enable         (bist_enable),
-    .bist_memory_enable  (bist_men),
+    .bist_memory_enable  (bist_memory_enable),
     .bist_write_enable   (bist_wen),
     .bist_read_enable    (bist_ren),
     .bist_address        (bist_addr),
@@ -371,7 +374,7 @@ module ebla_dds
     .drain_write         (drain_write[2]),
     .drain_write_address (drain_write_address),
     .bist_enable         (bist_enable),
-    .bist_memory_enable  (bist_men),
+    .bist_memory_enable  (bist_memory_enable),
     .bist_write_enable   (bist_wen),
     .bist_read_enable    (bist_ren),
     .bist_address        (bist_addr),
@@ -399,7 +402,7 @@ module ebla_dds
     .drain_write         (drain_write[3]),
     .drain_write_address (drain_write_address),
     .bist_enable         (bist_enable),
-    .bist_memory_enable  (bist_men),
+    .bist_memory_enable  (bist_memory_enable),
     .bist_write_enable   (bist_wen),
     .bist_read_enable    (bist_ren),
     .bist_address        (bist_addr),
