@@ -163,7 +163,8 @@ tree within one ``clk_core`` period of its pin. Each reset must stay low for
 at least 8 cycles of ``clk_out``, because the flush of the output FIFO relies
 on the other domain seeing it. Both clocks must run while either reset is
 asserted and for at least 16 cycles of ``clk_out`` after either is released.
-The two resets can be asserted and released in any order.
+Outside these windows either clock may stop and restart. The two resets can
+be asserted and released in any order.
 
 A first beat of the beam stream cannot be told from any other by its content,
 so the beam source must share ``rst_core_n`` as its AXI4-Stream reset
@@ -179,8 +180,11 @@ so the beam source must share ``rst_core_n`` as its AXI4-Stream reset
      - low while asserted, and after release until the banks are swept (2,048 cycles and the synchronizer)
      - unaffected
    * - ``m_axis_tvalid``
-     - a beat already presented stays until accepted, an open packet is then ended by an aborted beat, and the FIFO content is discarded
+     - a beat presented within three cycles of ``clk_out`` after ``rst_core_n`` falls stays until accepted, an open packet is then ended by an aborted beat, and the rest of the FIFO content is discarded
      - low while asserted, and after release until new data reaches the output
+   * - ``bist_men``
+     - ignored while asserted and at the first two rising edges of ``clk_core`` after release
+     - unaffected
    * - ``bist_dout``
      - 0 while asserted
      - unaffected
@@ -206,11 +210,13 @@ controller must keep to the following rules.
    * - Item
      - Rule
    * - ``bist_en``
-     - registered once in the block before it drives the SRAMs' BIST enable
+     - registered once in the block before it drives the SRAMs' BIST enable, at every edge and also during a core reset
    * - other BIST inputs
      - drive the SRAMs without registers, through a buffer at each SRAM pin, so an access at a rising edge of ``clk_core`` takes the inputs set up before it
    * - guard cycles
-     - ``bist_men`` is held low in the first two cycles in which ``bist_en`` is high and in the cycle in which it falls, because the SRAMs allow no access in the cycle before or after their BIST enable changes
+     - ``bist_men`` is held low in the first two cycles in which ``bist_en`` is high and in the cycle in which it falls, whatever the resets do, because the SRAMs allow no access in the cycle before or after their BIST enable changes
+   * - core reset
+     - BIST accesses are taken from the third rising edge of ``clk_core`` after ``rst_core_n`` rises, and ignored before
    * - read latency
      - a read at edge t appears on ``bist_dout`` after edge t+2
    * - ``bist_sel``

@@ -34,11 +34,11 @@ Clocks and resets
      - 1
      - Output domain reset, active low, asserted asynchronously, released through a two-stage synchronizer
 
-Both clocks must run while either reset is asserted and for at least 16
-cycles of ``clk_out`` after either reset is released. Each reset must stay
-low for at least 8 cycles of ``clk_out``, because the flush of the output
-FIFO relies on the other domain seeing it. The two resets can be asserted
-and released in any order.
+Both clocks must run while either reset is asserted and for at least 16 cycles
+of ``clk_out`` after either reset is released. Outside these windows either
+clock may stop and restart. Each reset must stay low for at least 8 cycles of
+``clk_out``, because the flush of the output FIFO relies on the other domain
+seeing it. The two resets can be asserted and released in any order.
 
 Beam input stream
 -----------------
@@ -253,7 +253,7 @@ stops at 65535.
      - configuration writes to an address that is not in the register map
    * - 127:112
      - ``lost_stacks``
-     - output resets that found a stack in the FIFO or being drained
+     - output resets that found a stack or a status word in the FIFO, or a stack being drained; a beat already in the output register may count or not
 
 An aborted packet ends with one beat whose ``m_axis_tlast`` is high, whose
 looks field is 0, whose cell is that of the packet it ends, and whose other
@@ -388,24 +388,29 @@ Status
 A write to ``STATUS`` requests one status packet. The counters are captured
 when the packet enters the output FIFO, after the stack being drained at the
 time of the write, if any, and before any later stack. Requests made while
-one waits are merged into it, and their clear bits are combined by OR.
+one waits are merged into it, and their clear bits are combined by OR. A
+status packet holds the events of the packets ahead of the write.
+Saturations of the last beam packet before the write can be counted in the
+next status packet instead.
 
 Throughput
 ~~~~~~~~~~
 
 The block accepts at most one beat every second cycle of ``clk_core``, since
-the lane takes the two bins of a beat in consecutive cycles. Every beam
-packet takes a window of 128 lane cycles from its first beat, even when it
-ends early, and no packet of either kind is accepted before the window of the
-last beam packet lets its first beat follow at once. In a burst of
-back-to-back beam packets for open or idle cells, the first beat of each beam
-packet is therefore accepted exactly 128 cycles after that of the one before,
-with ``s_axis_tready`` low in every second cycle and high in the others. This
-meets the mean of at most 128 cycles per beam pair. After a short beam
-packet, the first beat of the next packet, of either kind, is accepted no
+the lane takes the two bins of a beat in consecutive cycles. Every beam packet
+takes a window of 128 lane cycles from its first beat, even when it ends
+early, and no packet of either kind is accepted before the window of the last
+beam packet lets its first beat follow at once. In a burst of back-to-back
+beam packets (each first beat valid from the cycle after the last beat of the
+packet before) for open or idle cells, the first beat of each beam packet is
+therefore accepted exactly 128 cycles after that of the one before, with
+``s_axis_tready`` low in every second cycle and high in the others. This meets
+the mean of at most 128 cycles per beam pair. A first beat whose
+``s_axis_tvalid`` rises later can be accepted a cycle later. After a short
+beam packet, the first beat of the next packet, of either kind, is accepted no
 earlier than 128 cycles after the short packet's first beat. A configuration
-packet takes no window, so the packet after it is accepted as soon as the
-gap after its last beat and the window of the last beam packet allow.
+packet takes no window, so the packet after it is accepted as soon as the gap
+after its last beat and the window of the last beam packet allow.
 
 The output carries at most one beat per cycle of ``clk_out``, and a stack
 packet can have idle cycles between its beats.
@@ -423,8 +428,11 @@ Resets
      - low while asserted, and after release until the banks are swept (2,048 cycles and the synchronizer)
      - unaffected
    * - ``m_axis_tvalid``
-     - a beat already presented stays until accepted; an open packet is then ended by an aborted beat; FIFO content is discarded
+     - a beat presented within three cycles of ``clk_out`` after ``rst_core_n`` falls stays until accepted; an open packet is then ended by an aborted beat; the rest of the FIFO content is discarded
      - low while asserted, and after release until new data reaches the output
+   * - ``bist_men``
+     - ignored while asserted and at the first two rising edges of ``clk_core`` after release
+     - unaffected
    * - ``bist_dout``
      - 0 while asserted
      - unaffected
@@ -486,16 +494,19 @@ n odd for the cross SRAM ({Im, Re}). Word address cell * 32 + bin / 4 of
 group bin mod 4 holds stack bin ``bin`` of ``cell``, with P1 or Re in bits
 31:0.
 
-``bist_en`` is registered once before it drives the SRAMs' BIST enable. The
+``bist_en`` is registered once before it drives the SRAMs' BIST enable, at
+every rising edge of ``clk_core`` and also while ``rst_core_n`` is low. The
 BIST inputs other than ``bist_en`` drive the SRAMs without registers, so a
 BIST access at a rising edge of ``clk_core`` takes the inputs set up before
-it. The SRAMs must see no access in the cycle before and the cycle after
-their BIST enable changes, so the controller must hold ``bist_men`` low in
-the first two cycles in which ``bist_en`` is high and in the cycle in which
-it falls. A read at edge t appears on ``bist_dout`` after edge t+2, selected by
-``bist_sel`` at edge t+2. Each SRAM's read data, as ``bist_dout`` shows it,
-is held until the next read of that SRAM, and is 0 from a core reset until
-its first read.
+it. The SRAMs must see no access in the cycle before and the cycle after their
+BIST enable changes, so the controller must hold ``bist_men`` low in the first
+two cycles in which ``bist_en`` is high and in the cycle in which it falls,
+whatever the resets do. BIST accesses are taken only while the core is out of
+reset, from the third rising edge of ``clk_core`` after ``rst_core_n`` rises.
+A read at edge t appears on ``bist_dout`` after edge t+2, selected by
+``bist_sel`` at edge t+2. Each SRAM's read data, as ``bist_dout`` shows it, is
+held until the next read of that SRAM, and is 0 from a core reset until its
+first read.
 
 Entering BIST stops the block: the functional memory enables fall in the
 cycle in which ``bist_en`` is first seen high and stay low for one cycle

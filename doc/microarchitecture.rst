@@ -4,9 +4,9 @@ Ebla-DDS micro-architecture
 The core domain is one pipeline from the beam input to the accumulator banks:
 ingress, aligner, lane and bank groups, with the cell table beside the
 ingress. The drain, the output FIFO and the output stream sit at the far end
-of the channel. Every register has an asynchronous reset, and every
-combinational path that crosses the channel between the two ends starts and
-ends at a register.
+of the channel. Every register but the two BIST enable registers has an
+asynchronous reset, and every combinational path that crosses the channel
+between the two ends starts and ends at a register.
 
 Pipeline
 --------
@@ -232,16 +232,20 @@ loading. Their clock gates are not opened during reset.
 BIST
 ----
 
-``bist_en`` is registered once and drives every ``A_BIST_EN``. The functional
-memory enables are low while ``bist_en`` or its register is high and for one
-cycle after the register falls, and ready is loaded low from the same
-condition. The rest of the core reacts one cycle after ``bist_en`` is first
-sampled high: the captured beat, the aligner and the lane are flushed, the
-packet in progress is marked to be discarded after BIST, the closed-stack
-queue is emptied and every cell becomes idle. A drain in progress is ended in the FIFO by an aborted beat as
-soon as the FIFO has a free word. The registers, the counters and a waiting
-status request are kept. ``bist_dout`` is loaded, through a clock gate, while
-BIST is active.
+``bist_en`` is registered once and drives every ``A_BIST_EN``. The register
+and its one-cycle copy take no reset, so that the BIST enable changes only
+just after an edge, also when a core reset is asserted or released, and the
+controller's guard cycles hold. ``bist_men`` reaches the SRAMs through a gate
+on the synchronized core reset, so no BIST access is taken during reset. The
+functional memory enables are low while ``bist_en`` or its register is high
+and for one cycle after the register falls, and ready is loaded low from the
+same condition. The rest of the core reacts one cycle after ``bist_en`` is
+first sampled high: the captured beat, the aligner and the lane are flushed,
+the packet in progress is marked to be discarded after BIST, the closed-stack
+queue is emptied and every cell becomes idle. A drain in progress is ended in
+the FIFO by an aborted beat as soon as the FIFO has a free word. The
+registers, the counters and a waiting status request are kept. ``bist_dout``
+is loaded, through a clock gate, while BIST is active.
 
 Clock gates
 -----------
@@ -317,4 +321,4 @@ Port behaviour in corner cases
 - Stacks are drained in closing order. This is the order in which they become
   closed, because every closing stack becomes closed in the same idle cycle.
 - A one-beat packet whose beat met ready already high is followed by two
-  cycles of low ready (three with one lane).
+  cycles of low ready.

@@ -265,13 +265,15 @@ read word is ever lost to a full FIFO.
 Output FIFO
 -----------
 
-The FIFO holds 8 entries of 149 bits with Gray-coded pointers. A beat
-written at ``clk_core`` reaches the read side after the 4-stage pointer
-synchronizer (80 ns at 50 MHz), and the freed entry returns after 4
-``clk_core`` cycles (47 ns) and the drain's read latency of three cycles
-(35 ns). The round trip of about 160 ns is eight ``clk_out`` cycles, so
-eight entries keep the output close to one beat per cycle. A stack of 128
-beats then drains in about 2.6 us, about 220 ``clk_core`` cycles.
+The FIFO holds 8 entries of 149 bits with Gray-coded pointers. A beat written
+at ``clk_core`` reaches the read side after the 4-stage pointer synchronizer
+(80 ns at 50 MHz), and the freed entry returns after 4 ``clk_core`` cycles (47
+ns) and the drain's read latency of three cycles (35 ns). With
+``m_axis_tready`` held high at 85 and 50 MHz, the first to the last beat of a
+stack take 143 ``clk_out`` cycles (2.86 us, about 243 ``clk_core`` cycles), as
+measured in the testbench's workload test. This rate puts the whole round trip
+at about 180 ns, nine ``clk_out`` cycles, so eight entries keep the output at
+about eight beats in nine cycles.
 
 Each reset reaches the other domain as a synchronized flush request, never
 as an asynchronous clear. The request crosses through two stages and the
