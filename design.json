@@ -36,11 +36,11 @@
       "+test=random +seed=1",
       "+test=boundary",
       "+test=close",
-      "+test=backpressure",
+      "+test=backpressure,out_clock_stop",
       "+test=config",
       "+test=saturate",
-      "+test=bist",
-      "+test=reset_core",
+      "+test=bist,bist_after_reset",
+      "+test=reset_core,reset_during_bist",
       "+test=reset_out",
       "+test=reset_overlap",
       "+test=model"

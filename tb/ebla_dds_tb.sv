@@ -186,8 +186,10 @@ module ebla_dds_tb;
   endclass
 
   string test_name;
+  string next_test;
   int unsigned seed;
   real core_period;
+  bit out_clock_stopped;
   int error_count;
   bit stopping;
   bit checks_armed;
@@ -338,10 +340,11 @@ module ebla_dds_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core;
   end
 
+  // a stopped clk_out stays low, and restarts on the grid of its running phase
   initial begin
     clk_out = 1'b0;
     #3.3;
-    forever #(OUT_PERIOD / 2.0) clk_out = ~clk_out;
+    forever #(OUT_PERIOD / 2.0) clk_out = !clk_out && !out_clock_stopped;
   end
 
   // scenario time slots
@@ -1114,6 +1117,7 @@ module ebla_dds_tb;
     $display("%0d input beats; %0d output beats in %0d complete packets (%0d status), %0d aborted packets",
              accepted_count, output_beat_count, packets_checked, status_checked, aborts_seen);
     if (stopping) forever @(posedge clk_core);
+    if (next_test != "" && error_count == 0) return;
     stopping = 1'b1;
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1137,8 +1141,8 @@ module ebla_dds_tb;
     rst_core_n = 1'b1;
   endtask
 
-  task automatic assert_reset_core();
-    #(random_below(int'(core_period * 1000.0)) * 0.001);
+  task automatic assert_reset_core(input bit delayed = 1'b1);
+    if (delayed) #(random_below(int'(core_period * 1000.0)) * 0.001);
     rst_core_n = 1'b0;
     model_reset();
     request_queue.delete();
@@ -1216,6 +1220,10 @@ module ebla_dds_tb;
       end
     end
     bist_operations.push_back(operation);
+  endfunction
+
+  function automatic void bist_idle(input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) bist_operations.push_back('0);
   endfunction
 
   function automatic void bist_read(input int memory, input int address, input logic [63:0] expected, input int select = memory);
@@ -2088,6 +2096,108 @@ module ebla_dds_tb;
     finish_test();
   endtask
 
+  // one-look stacks once the block takes beams again
+  task automatic send_after(input string event_name, input int cell_number);
+    wait_ready_rise(event_name);
+    send_beam(cell_number, random_between(-3, 3), 7, 1'b1);
+    send_beam(cell_number + 1, random_between(-3, 3), 7, 1'b1);
+    barrier();
+  endtask
+
+  // a write of word 5 of one memory first, then a write and a read of every memory
+  function automatic void bist_first_writes(input int first_memory);
+    bist_write(8'(1 << first_memory), 5, {random_word(), random_word()});
+    for (int memory = 0; memory < memory_count; memory++) bist_write(8'(1 << memory), 600 + memory, {random_word(), random_word()});
+    bist_read(first_memory, 5, bist_shadow[first_memory * 2048 + 5]);
+    for (int memory = 0; memory < memory_count; memory++) bist_read(memory, 600 + memory, bist_shadow[memory * 2048 + 600 + memory]);
+  endfunction
+
+  // bist accesses from the third edge after a core reset ends, in four variants:
+  // bist_en first high at the first or the second edge after the release, bist_en
+  // high through the reset, and writes in reset and at the first two edges after it
+  task automatic run_bist_after_reset();
+    string variants [4];
+    logic [63:0] kept [8];
+    variants = '{"bist_en first high at edge 1 after the release", "bist_en first high at edge 2 after the release",
+                 "bist_en high through the reset", "bist writes in reset"};
+    bist_noise_setting = 1'b0;
+    bist_noise = 1'b0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_up();
+    send_after("rst_core_n rose", 2);
+    for (int variant = 0; variant < 4; variant++) begin
+      $display("%0.3f ns: core reset, %s", $realtime, variants[variant]);
+      if (variant >= 2) bist_enter();
+      if (variant == 3) begin
+        for (int memory = 0; memory < memory_count; memory++) begin
+          kept[memory] = {random_word(), random_word()};
+          bist_write(8'(1 << memory), 1234, kept[memory]);
+        end
+        for (int memory = 0; memory < memory_count; memory++) bist_read(memory, 1234, kept[memory]);
+        bist_execute();
+      end
+      expect_core_reset();
+      assert_reset_core();
+      if (variant == 3) begin
+        bist_write(8'hff, 1234, {random_word(), random_word()});
+        bist_execute();
+      end
+      wait_out(10);
+      @(posedge clk_core);
+      #(SCENARIO_DELAY);
+      rst_core_n = 1'b1;
+      if (variant == 1) wait_core(1);
+      bist_en = 1'b1;
+      if (variant == 3) begin
+        bist_write(8'hff, 1234, {random_word(), random_word()});
+        bist_write(8'hff, 1234, {random_word(), random_word()});
+        for (int memory = 0; memory < memory_count; memory++) bist_read(memory, 1234, kept[memory]);
+      end else begin
+        bist_idle(2);
+        bist_first_writes(variant + 1);
+      end
+      bist_execute();
+      bist_leave();
+      send_after("BIST ended", 10 + 2 * variant);
+    end
+    finish_test();
+  endtask
+
+  // core resets at each edge near a change of the registered BIST enable, in a
+  // session with no accesses. bist_en falls with the reset, as it does from a BIST
+  // controller on the same chip reset.
+  task automatic run_reset_during_bist();
+    bist_noise_setting = 1'b0;
+    bist_noise = 1'b0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    start_up();
+    send_after("rst_core_n rose", 2);
+    for (int offset = 1; offset <= 7; offset++) begin
+      bist_quiet();
+      bist_en = 1'b1;
+      if (offset <= 6) begin
+        $display("%0.3f ns: core reset after edge %0d with bist_en high", $realtime, offset);
+        wait_core(offset);
+      end else begin
+        $display("%0.3f ns: core reset after the edge at which bist_en is first low", $realtime);
+        wait_core(6);
+        bist_en = 1'b0;
+        wait_core(1);
+      end
+      expect_core_reset();
+      assert_reset_core(1'b0);
+      bist_en = 1'b0;
+      wait_out(10);
+      @(posedge clk_core);
+      #(SCENARIO_DELAY);
+      rst_core_n = 1'b1;
+      send_after("rst_core_n rose", 4 + 2 * offset);
+    end
+    finish_test();
+  endtask
+
   // core reset alone with an output packet open
   task automatic run_reset_core();
     ready_mode = READY_RANDOM;
@@ -2245,6 +2355,30 @@ module ebla_dds_tb;
     finish_test();
   endtask
 
+  // clk_out held low in mid-drain while the core fills the FIFO and more beams wait
+  task automatic run_out_clock_stop();
+    ready_mode = READY_HIGH;
+    start_up();
+    for (int round = 0; round < 3; round++) begin
+      int first_beats;
+      int stopped_cycles;
+      longint accepted_before;
+      barrier();
+      for (int index = 0; index < 4; index++) send_beam(8 * round + index, random_between(-3, 3), 7, 1'b1);
+      first_beats = random_between(1, 100);
+      stopped_cycles = random_between(2000, 8000);
+      wait_output_presented(first_beats);
+      out_clock_stopped = 1'b1;
+      accepted_before = accepted_count;
+      for (int index = 4; index < 8; index++) send_beam(8 * round + index, random_between(-3, 3), 7, 1'b1);
+      wait_core(stopped_cycles);
+      out_clock_stopped = 1'b0;
+      $display("%0.3f ns: clk_out restarted after %0d clk_core cycles, stopped after beat %0d of the first stack; %0d input beats taken meanwhile",
+               $realtime, stopped_cycles, first_beats, accepted_count - accepted_before);
+    end
+    finish_test();
+  endtask
+
   // vectors from the Python model
   task automatic run_model();
     int handle;
@@ -2318,6 +2452,14 @@ module ebla_dds_tb;
     finish_test();
   endtask
 
+  function automatic void seed_test();
+    stimulus_state = 64'h9e37_79b9_7f4a_7c15 ^ {32'(seed), 32'h1f2e_3d4c};
+    foreach (test_name[index]) stimulus_state = xorshift(stimulus_state ^ 64'(test_name[index]));
+    ready_state = xorshift(stimulus_state ^ 64'h5555_aaaa_3333_cccc);
+    noise_state = xorshift(stimulus_state ^ 64'h0f0f_f0f0_1234_8765);
+    $display("test %s, seed %0d", test_name, seed);
+  endfunction
+
   // test selection
   initial begin
     error_count = 0;
@@ -2378,31 +2520,55 @@ module ebla_dds_tb;
 
     output_packet_previous_open = 1'b0;
     verbose = $test$plusargs("verbose");
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    stimulus_state = 64'h9e37_79b9_7f4a_7c15 ^ {32'(seed), 32'h1f2e_3d4c};
-    foreach (test_name[index]) stimulus_state = xorshift(stimulus_state ^ 64'(test_name[index]));
-    ready_state = xorshift(stimulus_state ^ 64'h5555_aaaa_3333_cccc);
-    noise_state = xorshift(stimulus_state ^ 64'h0f0f_f0f0_1234_8765);
-    $display("test %s, seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload": run_workload();
-      "random": run_random();
-      "boundary": run_boundary();
-      "close": run_close();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "saturate": run_saturate();
-      "bist": run_bist();
-      "reset_core": run_reset_core();
-      "reset_out": run_reset_out();
-      "reset_overlap": run_reset_overlap();
-      "model": run_model();
-      default: stop_with_failure($sformatf("unknown test %s", test_name));
-    endcase
+    // +test=NAME,NEXT runs NEXT after NAME, from its own start-up. Each call of a
+    // test adds its whole body to the compiled bench, so the tests that can follow
+    // another are called only from the second case, also when they run alone.
+    test_name = "workload";
+    next_test = "";
+    void'($value$plusargs("test=%s", test_name));
+    for (int index = 0; index < test_name.len(); index++) begin
+      if (test_name[index] == ",") begin
+        next_test = test_name.substr(index + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, index - 1);
+        break;
+      end
+    end
+    if (test_name inside {"bist_after_reset", "reset_during_bist", "out_clock_stop"}) begin
+      if (next_test != "") stop_with_failure($sformatf("test %s can only come last", test_name));
+      next_test = test_name;
+    end else begin
+      seed_test();
+      case (test_name)
+        "workload": run_workload();
+        "random": run_random();
+        "boundary": run_boundary();
+        "close": run_close();
+        "backpressure": run_backpressure();
+        "config": run_config();
+        "saturate": run_saturate();
+        "bist": run_bist();
+        "reset_core": run_reset_core();
+        "reset_out": run_reset_out();
+        "reset_overlap": run_reset_overlap();
+        "model": run_model();
+        default: stop_with_failure($sformatf("unknown test %s", test_name));
+      endcase
+    end
+
+    if (next_test != "") begin
+      test_name = next_test;
+      next_test = "";
+      seed_test();
+      case (test_name)
+        "bist_after_reset": run_bist_after_reset();
+        "reset_during_bist": run_reset_during_bist();
+        "out_clock_stop": run_out_clock_stop();
+        default: stop_with_failure($sformatf("unknown test %s", test_name));
+      endcase
+    end
   end
 
   // watchdog
