@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed against the requirements before design
 work began, by working concrete cases through it. Each finding below gives
 the failing case, its severity, the change made and the test or run that
-covers it. Bench runs are named by their plusargs in ``design.json``.
+covers it. Bench tests are named by their ``+test`` plusarg. A run in
+``design.json`` can hold two of them (``+test=NAME,NEXT``).
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,8 @@ covers it. Bench runs are named by their plusargs in ``design.json``.
    * - 5
      - ``bist_en`` switches the SRAMs without the guard cycles of the SRAM datasheet, and BIST started during the initial sweep leaves its patterns in the banks, so first looks add to them.
      - serious
-     - ``bist_en`` is registered before it drives the SRAMs' BIST enable. The functional enables fall as soon as it is seen and stay low for one cycle after it falls. ``s_axis_tready`` is low during BIST, and leaving BIST clears the table and sweeps the banks again. The interface requires ``bist_men`` low in the guard cycles.
-     - bench ``test=bist`` (BIST in mid-traffic and right after a reset, stacks checked afterwards)
+     - ``bist_en`` is registered before it drives the SRAMs' BIST enable, at every edge and without reset, so a core reset neither changes that enable between edges nor holds it past the guard cycles. BIST accesses are gated off while the core is in reset. The functional enables fall as soon as ``bist_en`` is seen and stay low for one cycle after its register falls. ``s_axis_tready`` is low during BIST, and leaving BIST clears the table and sweeps the banks again. The interface requires ``bist_men`` low in the guard cycles.
+     - bench ``test=bist`` (BIST in mid-traffic and right after a reset, stacks checked afterwards); ``test=bist_after_reset`` (``bist_en`` first high at the 1st or 2nd edge after ``rst_core_n`` rises, or high through the reset, first access at the 3rd edge, data read back; BIST writes in reset and at the first two edges after it not taken); ``test=reset_during_bist`` (a core reset with ``bist_en`` falling after each of the first six edges of a BIST session and after the edge at which ``bist_en`` is first low)
    * - 6
      - The skew budget was spent twice. A 3.2 mm spine fed from one end spreads its taps by about 0.3 ns, SRAM clocks were to arrive 0.3 ns early, and gated against free branches adds about 0.1 ns, 0.7 to 0.9 ns in all against the 0.6 ns limit.
      - serious
@@ -91,12 +92,12 @@ the outcome on the design as built.
      - An SRAM access at the first clock edge after ``A_BIST_EN`` changes, which the SRAM datasheet forbids, on entry if the controller raises ``bist_men`` in the second BIST cycle and on exit if the functional enables rise one cycle after ``bist_en`` falls. A plain SRAM model does not show it.
      - serious
      - The functional enables stay low until the second edge after the registered BIST enable falls, and the interface requires ``bist_men`` low in the first two cycles of ``bist_en`` and the cycle in which it falls.
-     - assertion in ``ebla_sram_2048x64`` (no access at the edge before or after a change of the BIST enable) in every bench run; bench checks of ``bist_men`` in the guard cycles
+     - assertion in ``ebla_sram_2048x64`` (no access at the edge before or after a change of the BIST enable) in every bench run; bench checks of ``bist_men`` in the guard cycles; bench ``test=bist_after_reset`` and ``test=reset_during_bist`` (guard cycles across a core reset)
    * - 13
      - A core reset clears the FIFO's write pointer and starts the flush request together. If the pointer crosses first, the read side sends a stale entry whose TLAST closes the open packet with no aborted beat.
      - serious
      - The flush request crosses on two stages and the pointer on four, and the request blocks reads in the cycle in which it arrives, so the read side sees the request at least one edge ahead of the pointer's step even with a cycle lost to metastability.
-     - assertion in ``ebla_async_fifo`` (no backward or multi-entry step of the synchronized write pointer while reads are open) in every bench run; bench ``test=reset_core``
+     - assertion in ``ebla_async_fifo`` (while reads are open, the synchronized write pointer never moves back and never passes the read pointer by more than the depth) in every bench run; bench ``test=reset_core``, and ``test=out_clock_stop`` (``clk_out`` stopped for 2,000 to 8,000 ``clk_core`` cycles in mid-drain and restarted)
    * - 14
      - With port delays counted from the clock pin, the output budget of 2.4 ns for ``s_axis_tready`` and ``bist_dout`` is shorter than the tree's insertion delay of 2.6 ns.
      - none

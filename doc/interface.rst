@@ -503,10 +503,11 @@ BIST enable changes, so the controller must hold ``bist_men`` low in the first
 two cycles in which ``bist_en`` is high and in the cycle in which it falls,
 whatever the resets do. BIST accesses are taken only while the core is out of
 reset, from the third rising edge of ``clk_core`` after ``rst_core_n`` rises.
-A read at edge t appears on ``bist_dout`` after edge t+2, selected by
-``bist_sel`` at edge t+2. Each SRAM's read data, as ``bist_dout`` shows it, is
-held until the next read of that SRAM, and is 0 from a core reset until its
-first read.
+A BIST access at an edge close to the fall of ``rst_core_n`` can be cut, and
+the word that it addresses is then undefined. A read at edge t appears on
+``bist_dout`` after edge t+2, selected by ``bist_sel`` at edge t+2. Each
+SRAM's read data, as ``bist_dout`` shows it, is held until the next read of
+that SRAM, and is 0 from a core reset until its first read.
 
 Entering BIST stops the block: the functional memory enables fall in the
 cycle in which ``bist_en`` is first seen high and stay low for one cycle
