@@ -13,7 +13,7 @@ Releases
 --------
 
 A release is named by the commit at which its run was made. The tags
-``v1.0``, ``v1.1``, ``v1.2`` and ``v1.3`` mark the same commits in the repository that made
+``v1.0``, ``v1.1``, ``v1.2``, ``v1.3`` and ``v1.4`` mark the same commits in the repository that made
 them, but a clone does not always carry tags.
 
 .. list-table::
@@ -47,6 +47,13 @@ them, but a clone does not always carry tags.
      - SIGNOFF PASS in ``make signoff`` from a clean clone and an empty
        build folder, record check included; correlation passes
      - ``r19_release.rst``, ``r22_reports/`` (equal to R24's)
+   * - 1.4
+     - 7f31e7c (release 1.3's flow, the RTL of 7f31e7c; bench of 05baa72; record in the commit tagged ``v1.4``)
+     - R25
+     - SIGNOFF PASS (``signoff run --record``); ``make signoff`` fails on the record
+       against release 1.3's and on correlation (TopMetal1 capacitance 0.843;
+       global route 0.587 ns from the routed extraction before the ECO)
+     - ``r25_release.rst``, ``r25_reports/``
 
 Run table
 ---------
@@ -530,6 +537,16 @@ Run table
      - 0
      - cell area 920,290 (sign-off)
      - ``r19_release.rst``, ``r22_reports/``
+   * - R25
+     - 7f31e7c clean clone from an empty folder, ``make signoff THREADS=12`` (release 1.4)
+     - GDS, views, ``make signoff`` (fails on the record and correlation), ``signoff run --record``
+     - +0.246 (func), +3.481 (shift)
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - cell area 914,719 (sign-off)
+     - ``r25_release.rst``, ``r25_reports/``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

@@ -13,6 +13,47 @@ signed off with run R14, whose final database is byte for byte that of R13
 and gives every figure of R11 (``runs/r11_clean.rst``); those of R8, R4 (the
 first one-lane run) and R2 (two lanes) follow for comparison.
 
+Release 1.4 (run R25)
+---------------------
+
+Release 1.4 is the layout of commit 7f31e7c with release 1.3's flow, run
+R25 (``runs/r25_release.rst``). Two parts fail, and the correlation row of
+``signoff/pending`` is open again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R25 (release 1.4)
+     - Band
+   * - global-route setup against the routed extraction before the ECO
+     - 0.587 ns (+0.115 against -0.472), miss
+     - 0.3 ns
+   * - global-route setup against sign-off's
+     - 0.131 ns (+0.115 against +0.246)
+     - 0.3 ns
+   * - capacitance, estimate over extraction (s.e.)
+     - Metal2 1.007 (1.4%), Metal3 0.982 (0.5%), Metal4 1.014 (0.7%),
+       Metal5 0.977 (0.3%), TopMetal1 0.843 (3.0%), miss
+     - 0.9 to 1.1
+   * - resistance, estimate over extraction (s.e.)
+     - Metal2 0.991 (0.1%), Metal3 0.999 (0.0%), Metal4 0.999 (0.1%),
+       Metal5 1.000 (0.0%), TopMetal1 0.915 (5.4%)
+     - 0.9 to 1.1
+   * - stage margins (setup lost / margin)
+     - placement 0.128 / 0.5, clock tree 0.171 / 0.4, global route -0.131 /
+       0.1 ns; hold within each
+     - pass
+
+TopMetal1 carried 170.4 mm on R25 (R22 and R24: 146.5 mm) and extracted
+1.114e-4 pF/um against the estimate's 9.39e-5 (R24 9.99e-5), so its
+capacitance per um moves from layout to layout by more than the band. The
+worst path before the ECO is the BIST read-back from ``bist_sel[0]`` to
+``u_bist_bus.bist_dout[19]``: +0.216 ns on global routes, -0.472 ns
+extracted, with three long nets on ``sg13g2_buf_1`` and ``sg13g2_buf_2``
+drivers at 90, 172 and 172 fF on global routes and 129, 215 and 187 fF
+extracted. Which layers those nets took was not read.
+
 Release 1.3 (runs R22 and R24)
 ------------------------------
 

@@ -1,15 +1,15 @@
 name,figure,value
 ebla_dds,bench_beam_cycles,127.92
-ebla_dds,cell_area_um2,920289
+ebla_dds,cell_area_um2,914719
 ebla_dds,core_area_um2,8.52139e+06
 ebla_dds,die_area_um2,8.61228e+06
-ebla_dds,excepted_endpoints,16662
+ebla_dds,excepted_endpoints,16646
 ebla_dds,exceptions,10
-ebla_dds,hold_slack_ns,0.139976
+ebla_dds,hold_slack_ns,0.149556
 ebla_dds,max_delays_ns,11.76
 ebla_dds,period_ns,11.76
-ebla_dds,power_mw,40.6343
-ebla_dds,setup_slack_ns,0.27549
-ebla_dds,synth_cells,33001
-ebla_dds,timed_endpoints,36166
-ebla_dds,wire_length_um,6.48436e+06
+ebla_dds,power_mw,40.0105
+ebla_dds,setup_slack_ns,0.245944
+ebla_dds,synth_cells,32668
+ebla_dds,timed_endpoints,36135
+ebla_dds,wire_length_um,6.5303e+06
