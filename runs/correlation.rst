@@ -52,7 +52,10 @@ worst path before the ECO is the BIST read-back from ``bist_sel[0]`` to
 ``u_bist_bus.bist_dout[19]``: +0.216 ns on global routes, -0.472 ns
 extracted, with three long nets on ``sg13g2_buf_1`` and ``sg13g2_buf_2``
 drivers at 90, 172 and 172 fF on global routes and 129, 215 and 187 fF
-extracted. Which layers those nets took was not read.
+extracted. In the final DEF they run about the length of their global
+routes on Metal4 and Metal5 (no TopMetal1), at 0.24 to 0.28 fF/um against
+the layers' fitted 0.15 to 0.21 fF/um, which points to coupling between the
+parallel wires of the BIST read-back bus; their neighbours were not read.
 
 Release 1.3 (runs R22 and R24)
 ------------------------------

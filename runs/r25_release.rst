@@ -123,16 +123,24 @@ The routed extraction before the ECO read -0.472 ns, 0.587 ns below global
 route's +0.115 ns. The worst path is the BIST read-back (``bist_sel[0]`` to
 ``u_bist_bus.bist_dout[19]``), which read +0.216 ns on global routes. Three
 of its nets carry far more capacitance once routed than their global routes:
-``net17766`` (driven by ``place17767``, ``sg13g2_buf_1``) 90 against
-129 fF, ``net17588`` (``place17589``, ``sg13g2_buf_2``) 172 against 215 fF,
-``net17311`` 172 against 187 fF. The first driver's slew went from 0.572 to
-0.817 ns, below the step-up's 0.63 ns on global routes. The per-layer fit
+``net17766`` (driven by ``place17767``, ``sg13g2_buf_1``) 90 against 129 fF,
+``net17588`` (``place17589``, ``sg13g2_buf_2``) 172 against 215 fF,
+``net17311`` 172 against 187 fF. The first driver's slew, 0.572 ns on global
+routes and so under the step-up's 0.63 ns, is 0.817 ns extracted. The per-layer fit
 reads TopMetal1's capacitance at 0.843 of its estimate (9.39e-5 against
-1.114e-4 pF/um, standard error 3.0%), which accounts for part of it; where
-these nets were routed, and whether the router made detours, was not read.
-The ECO stepped up or buffered 27 and then 7 slow drivers on setup paths,
-4 more after its hold repair and 1 for a slew miss, and the final
-extraction reads +0.222 ns.
+1.114e-4 pF/um, standard error 3.0%), but these nets do not use TopMetal1.
+Where these nets were routed was read afterwards from the final DEF by
+``runs/r25_bus_nets.py`` (after the ECO, which may have rerouted them; the
+script stops on a net that it cannot find): ``net17766`` runs 410 um on Metal4
+and 115 um on Metal2, ``net17588`` 585 um on Metal5 and 195 um on Metal4,
+``net17311`` 568 um on Metal5 and 227 um on Metal4, about the lengths of
+their global-route guides, so they took no detour. They carry 0.24 to 0.28
+fF/um against the layers' fitted 0.15 to 0.21 fF/um, which points to
+coupling between the parallel wires of the BIST read-back bus, which a
+per-layer average does not see; the neighbours were not read. The ECO
+stepped up or buffered 27 and then 7 slow drivers on setup paths, 4 more
+after its hold repair and 1 for a slew miss, and the final extraction reads
++0.222 ns.
 
 Sign-off
 ~~~~~~~~
@@ -191,11 +199,11 @@ Not done
 - The correlation record fails on R25 (TopMetal1 capacitance 0.843, global
   route 0.587 ns from the routed extraction before the ECO), so ``make
   signoff`` does not pass every own check. A flow change (TopMetal1's
-  estimate per net class, or a step-up of the X1 and X2 drivers on long
-  BIST read-back nets at global route) and a new layout are needed; neither
-  was made.
-- Where the three BIST read-back nets run, and whether detailed routing
-  detoured them, was not read.
+  estimate per net class; for the BIST read-back bus, spacing or a step-up
+  of its X1 and X2 drivers at global route) and a new layout are needed;
+  neither was made.
+- The BIST read-back nets' neighbours, and so the coupling that the
+  extraction finds on them, were not read.
 - The strict antenna deck's 22 violations were not traced.
 - The core reset and ``scan_en`` trees end at 0.618 and 0.669 ns of slew,
   over their 0.4 ns target; not traced on R25.
