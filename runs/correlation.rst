@@ -52,10 +52,10 @@ worst path before the ECO is the BIST read-back from ``bist_sel[0]`` to
 ``u_bist_bus.bist_dout[19]``: +0.216 ns on global routes, -0.472 ns
 extracted, with three long nets on ``sg13g2_buf_1`` and ``sg13g2_buf_2``
 drivers at 90, 172 and 172 fF on global routes and 129, 215 and 187 fF
-extracted. In the final DEF they run about the length of their global
-routes on Metal4 and Metal5 (no TopMetal1), at 0.24 to 0.28 fF/um against
-the layers' fitted 0.15 to 0.21 fF/um, which points to coupling between the
-parallel wires of the BIST read-back bus; their neighbours were not read.
+extracted. Routed, they run about the length of their global routes on
+Metal4 and Metal5 (no TopMetal1), and 58% to 75% of their capacitance is
+coupling to one or two long parallel neighbours each, which the per-layer
+estimate cannot see (``runs/r25_release.rst``).
 
 Release 1.3 (runs R22 and R24)
 ------------------------------

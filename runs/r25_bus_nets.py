@@ -1,8 +1,8 @@
 """Routed length per layer of named nets, read from a DEF's NETS section.
 
-Run R25's record used it on build/ebla_dds/9_final.def for the BIST
+Run R25's record used it on the DEF of build/ebla_dds/8_drt.odb for the BIST
 read-back nets of the worst path before the ECO:
-    python3 runs/r25_bus_nets.py build/ebla_dds/9_final.def net17766 net17588 net17311
+    python3 runs/r25_bus_nets.py 8_drt.def net17766 net17588 net17311
 """
 import re
 import sys

@@ -126,21 +126,26 @@ of its nets carry far more capacitance once routed than their global routes:
 ``net17766`` (driven by ``place17767``, ``sg13g2_buf_1``) 90 against 129 fF,
 ``net17588`` (``place17589``, ``sg13g2_buf_2``) 172 against 215 fF,
 ``net17311`` 172 against 187 fF. The first driver's slew, 0.572 ns on global
-routes and so under the step-up's 0.63 ns, is 0.817 ns extracted. The per-layer fit
-reads TopMetal1's capacitance at 0.843 of its estimate (9.39e-5 against
-1.114e-4 pF/um, standard error 3.0%), but these nets do not use TopMetal1.
-Where these nets were routed was read afterwards from the final DEF by
-``runs/r25_bus_nets.py`` (after the ECO, which may have rerouted them; the
-script stops on a net that it cannot find): ``net17766`` runs 410 um on Metal4
-and 115 um on Metal2, ``net17588`` 585 um on Metal5 and 195 um on Metal4,
-``net17311`` 568 um on Metal5 and 227 um on Metal4, about the lengths of
-their global-route guides, so they took no detour. They carry 0.24 to 0.28
-fF/um against the layers' fitted 0.15 to 0.21 fF/um, which points to
-coupling between the parallel wires of the BIST read-back bus, which a
-per-layer average does not see; the neighbours were not read. The ECO
-stepped up or buffered 27 and then 7 slow drivers on setup paths, 4 more
-after its hold repair and 1 for a slew miss, and the final extraction reads
-+0.222 ns.
+routes and so under the step-up's 0.63 ns, is 0.817 ns extracted. The
+per-layer fit reads TopMetal1's capacitance at 0.843 of its estimate
+(9.39e-5 against 1.114e-4 pF/um, standard error 3.0%), but these nets do not
+use TopMetal1. Where these nets were routed was read afterwards from the
+routed database before the ECO (its DEF written by ``write_def``) with
+``runs/r25_bus_nets.py``, and their capacitance from the flow's slow
+extraction of it (``8_drt_slow.spef``) with ``runs/r25_coupling.py``; both
+scripts stop on a net that they cannot find. ``net17766`` runs 504 um on
+Metal4, ``net17588`` 585 um on Metal5 and 188 um on Metal4, ``net17311`` 568
+um on Metal5 and 227 um on Metal4, about the lengths of their global-route
+guides, so they took no detour and no TopMetal1. Coupling makes 58% to 75%
+of their capacitance (73, 160 and 114 fF of 126, 213 and 185 fF), most of it
+to one or two long neighbours each: 33 and 29 fF to the nets of the
+long-wire buffers ``wire24515`` and ``wire26827`` for ``net17766``, 74 and
+72 fF to ``net17595`` (driven by ``place17596``) and ``net24531`` for
+``net17588``, 61 fF to ``net17306`` (the D net of ``bist_dout[14]``) for
+``net17311``. The per-layer estimate, an average over all nets, cannot see
+such parallel runs. The ECO stepped up or buffered 27 and then 7 slow
+drivers on setup paths, 4 more after its hold repair and 1 for a slew miss,
+and the final extraction reads +0.222 ns.
 
 Sign-off
 ~~~~~~~~
@@ -202,8 +207,8 @@ Not done
   estimate per net class; for the BIST read-back bus, spacing or a step-up
   of its X1 and X2 drivers at global route) and a new layout are needed;
   neither was made.
-- The BIST read-back nets' neighbours, and so the coupling that the
-  extraction finds on them, were not read.
+- The coupling was read on the three nets of the worst path only, not over
+  the whole BIST read-back bus.
 - The strict antenna deck's 22 violations were not traced.
 - The core reset and ``scan_en`` trees end at 0.618 and 0.669 ns of slew,
   over their 0.4 ns target; not traced on R25.

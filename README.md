@@ -185,8 +185,9 @@ global route's layers do not follow the estimate (`runs/correlation.rst`,
 extraction before the ECO, on a BIST read-back path whose `sg13g2_buf_1`
 and `sg13g2_buf_2` drivers carry 9% to 43% more capacitance once routed
 (`runs/r25_release.rst`): they run about the length of their
-global routes on Metal4 and Metal5 at 0.24 to 0.28 fF/um, which points to
-coupling within the bus; their neighbours were not read. Mending either
+global routes on Metal4 and Metal5, and 58% to 75% of their capacitance is
+coupling to one or two long parallel neighbours each, which the per-layer
+estimate cannot see. Mending either
 needs a flow change and a new layout. The core reset and `scan_en` trees
 end at 0.618 and 0.669 ns of slew, over their 0.4 ns target.
 Open after release 1.3 (`runs/r19_release.rst`, each traced but not
