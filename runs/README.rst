@@ -48,7 +48,7 @@ them, but a clone does not always carry tags.
        build folder, record check included; correlation passes
      - ``r19_release.rst``, ``r22_reports/`` (equal to R24's)
    * - 1.4
-     - 7f31e7c (release 1.3's flow, the RTL of 7f31e7c; bench of 05baa72; record in the commit tagged ``v1.4``)
+     - 7f31e7c (release 1.3's flow, the RTL of 7f31e7c; bench of 05baa72; record 8855438, tag ``v1.4``)
      - R25
      - SIGNOFF PASS (``signoff run --record``); ``make signoff`` fails on the record
        against release 1.3's and on correlation (TopMetal1 capacitance 0.843;

@@ -188,15 +188,16 @@ branches), lock, frozen, rebuilt, levels, faults and record not applicable
 (the record written, not compared). Its figures equal ``make signoff``'s:
 setup +0.245944 ns, hold +0.149556 ns, power 40.0105 mW, cell area
 914,719 um2, 36,135 timed and 16,646 excepted endpoints. Its
-``runs/signoff.csv`` is committed with these records (tag ``v1.4``).
+``runs/signoff.csv`` is committed in 8855438 (tag ``v1.4``).
 
 ``flow/antenna_deck.py`` (the body of ``make antenna-deck``) on R25's GDS,
 beside the sign-off runs, took 2,753 s: the kit's antenna deck found 0
 violations; the stricter copy found 22 (Ant.b on Metal4 4, Metal5 6,
 TopMetal1 6, TopMetal2 6), which were not traced (R22: 32). The kit's
-extra DRC rules (``make drc-extra``'s command, three cores) were started
-on R25's GDS at 00:52 and had not finished when these records were
-written.
+extra DRC rules (``make drc-extra``'s command, ``signoff run
+signoff/ebla_dds_extra.toml --only drc``, three cores) passed on R25's GDS:
+drc 3 of 3 items in 3,990 s, with the SRAMs as black boxes and density not
+checked.
 
 Not done
 ~~~~~~~~
@@ -214,3 +215,9 @@ Not done
   over their 0.4 ns target; not traced on R25.
 - No ECO script or metal-only change was made for this fix: the RTL change
   went into a new layout, so none stays in the tree.
+
+CI
+~~
+
+``.ci/run`` passed on clean clones of 05baa72 (about 17 minutes) and of
+8855438 (about 15 minutes), each with an empty home folder, exit status 0.

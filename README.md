@@ -40,7 +40,7 @@ extraction before the ECO (-0.472 ns, a BIST read-back path; 0.131 ns from
 sign-off's +0.246 ns). Beside it, `signoff run --record -j 12` on the same layout
 with the bench of 05baa72 (the three new tests) gave SIGNOFF PASS (28
 checks passed; the record written, not compared), and its record
-(`runs/signoff.csv`) is committed with these records, tagged `v1.4`. The correlation item is open in `signoff/pending`. The flow is
+(`runs/signoff.csv`) is committed in 8855438, tagged `v1.4`. The correlation item is open in `signoff/pending`. The flow is
 release 1.3's, unchanged.
 
 Releases are named by commit (`runs/README.rst`). Release 1.3 is commit
@@ -103,7 +103,9 @@ An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 CI (`.ci/run`) passed on a clean clone of 05baa72, which holds release
 1.4's RTL, bench and documents, with an empty home folder (about 17
 minutes, exit status 0; mutants 93.3%, control 95.0% in its draw).
-The commit tagged `v1.4` had not been through CI when it was made.
+It passed again on a clean clone of 8855438, the commit tagged `v1.4`
+(about 15 minutes, exit status 0); the commits after it change records
+and documents only.
 
 | Target | Limit | Result (release 1.4: run R25, `make signoff THREADS=12` at 7f31e7c; excerpt and reports `runs/r25_reports/`) | Judged by |
 |---|---|---|---|
@@ -113,7 +115,7 @@ The commit tagged `v1.4` had not been through CI when it was made.
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.189 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.047% (0.561 mV) | `signoff run` ir |
-| DRC | clean | clean, main rules; the kit's extra rules clean on R22's layout (release 1.3), not finished on R25's when the commit tagged `v1.4` was made | `signoff run` drc, `make drc-extra` |
+| DRC | clean | clean, main rules; the kit's extra rules clean on R25's layout (3,990 s, SRAMs as black boxes, density not checked) | `signoff run` drc, `make drc-extra` |
 | antennas, kit deck on the GDS | no violation | 0 violations on R25's GDS; the stricter copy finds 22 (Ant.b of Metal4 to TopMetal2), not traced; R22's had 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.977 to 1.014, TopMetal1 0.843 (s.e. 3.0%, miss); resistance 0.991 to 1.000, TopMetal1 0.915 (s.e. 5.4%) | `flow/correlation.py`, fails |
