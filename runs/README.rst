@@ -547,6 +547,16 @@ Run table
      - 0
      - cell area 914,719 (sign-off)
      - ``r25_release.rst``, ``r25_reports/``
+   * - C1
+     - R25's routed database before the ECO (its DEF from ``write_def``) and ``8_drt_slow.spef``, ``runs/r25_bus_nets.py``, ``runs/r25_coupling.py``
+     - routed length per layer and ground and coupling capacitance of the three BIST read-back nets on R25's worst path before the ECO
+     - -0.472 (before the ECO)
+     -
+     -
+     -
+     -
+     -
+     - ``r25_release.rst``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

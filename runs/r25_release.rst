@@ -129,9 +129,9 @@ of its nets carry far more capacitance once routed than their global routes:
 routes and so under the step-up's 0.63 ns, is 0.817 ns extracted. The
 per-layer fit reads TopMetal1's capacitance at 0.843 of its estimate
 (9.39e-5 against 1.114e-4 pF/um, standard error 3.0%), but these nets do not
-use TopMetal1. Where these nets were routed was read afterwards from the
-routed database before the ECO (its DEF written by ``write_def``) with
-``runs/r25_bus_nets.py``, and their capacitance from the flow's slow
+use TopMetal1. Where these nets were routed was read afterwards (probe C1)
+from the routed database before the ECO (its DEF written by ``write_def``)
+with ``runs/r25_bus_nets.py``, and their capacitance from the flow's slow
 extraction of it (``8_drt_slow.spef``) with ``runs/r25_coupling.py``; both
 scripts stop on a net that they cannot find. ``net17766`` runs 504 um on
 Metal4, ``net17588`` 585 um on Metal5 and 188 um on Metal4, ``net17311`` 568

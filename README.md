@@ -134,13 +134,13 @@ and documents only.
 | `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.322 ns, extracted | `flow/check_clock.tcl` |
 | cells | about 32,000 | 32,668 synthesized; 53,829 placed cells in sign-off's count | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.05% in the frozen core | `make check-floorplan` |
+| starting utilization | 52% | 52.05% in the frozen core (R25's `make check-floorplan`) | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
 | scan shift through all nine chains | every chain | 9 of 9 on R25's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass | `make four-state` |
 | hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.246 ns and hold +0.150 ns as sign-off; groups 0.133 to 0.569 ns above their own paths | `flow/check_views.py` |
-| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252) | `signoff run` coverage |
-| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98 | `signoff run` mutants |
+| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252); the same in R25's record run with the three new tests (bench of 05baa72) | `signoff run` coverage |
+| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98; the same in R25's record run | `signoff run` mutants |
 
 ## Status
 
@@ -205,7 +205,7 @@ without that cell, probe T2); the strict antenna deck's 32 violations
 and E3 (`runs/r15_release.rst`), R14b (`runs/r14_worst_paths.rst`) and
 R15e, R15f, R16, R17 and R18 (`runs/r16_release.rst`), and B1, E4, E5,
 P4, D3, D4, R19 to R24 and H1, H2, T1, T2 and A1 (`runs/r19_release.rst`), and R25
-(`runs/r25_release.rst`) record the steps from
+and C1 (`runs/r25_release.rst`) record the steps from
 R4; `runs/README.rst` lists every run with its commit.
 
 ## Known weaknesses
