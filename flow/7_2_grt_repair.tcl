@@ -63,6 +63,10 @@ if { [worst_slack max slow] < $::env(GRT_SETUP_MARGIN) } {
 # the global routes is over STEP_UP_SLEW takes the next drive strength of its
 # function: STEP_UP_SLEW is the 0.75 ns target divided by that net's ratio of
 # extracted to estimated capacitance (1.18).
+# Drivers on setup paths within GRT_SETUP_WINDOW of the worst take the
+# next strength at the lower GRT_SETUP_SLEW (flow/config.mk), since a long
+# net's coupling to parallel wires raises its extracted capacitance by up to
+# 1.40 times its global-route figure.
 # The step-up comes after the hold and setup repairs: in this session the
 # resizer stops with EST-0104 in any repair after an incremental route of
 # changes that it did not make itself (seen in R19 after the step-up, with
@@ -73,6 +77,10 @@ set stepped 0
 global_route -start_incremental
 for { set round 1 } { $round <= 3 } { incr round } {
   set count [step_up_slow_outputs $::env(STEP_UP_SLEW)]
+  estimate_parasitics -global_routing
+  set setup_count [step_up_setup_drivers $::env(GRT_SETUP_SLEW) $::env(GRT_SETUP_WINDOW)]
+  utl::info FLW 175 "round $round: $count slow drivers and $setup_count slow drivers on setup paths stepped up"
+  incr count $setup_count
   if { $count == 0 } {
     break
   }

@@ -120,6 +120,19 @@ GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1
 # took twice the wire either way.
 GRT_CRITICAL_NETS = 30
 GRT_SETUP_MARGIN = 0.1
+# drive-strength rule on setup paths at global route: a driver on a path
+# within GRT_SETUP_WINDOW ns of the worst slack at slow whose slew there is
+# over GRT_SETUP_SLEW ns takes its next drive strength. In run R25 the worst
+# path before the ECO, the BIST read-back from bist_sel[0], ran through an
+# sg13g2_buf_1 at 0.572 ns on 90 fF of global route that extracted 126 fF,
+# 1.40 times, most of it coupling to a long parallel neighbour, which the
+# per-layer estimate cannot see; two sg13g2_buf_2 on the path read 0.549 and
+# 0.550 ns. 0.54 ns is the 0.75 ns target over that ratio. On R25's
+# databases (probe P3) the rule picks 33 drivers, and with them stepped up the
+# worst setup before the ECO reads -0.083 ns in place of -0.472 ns against
+# global route's +0.115 ns.
+GRT_SETUP_SLEW = 0.54
+GRT_SETUP_WINDOW = 0.5
 # Hold is repaired at global route to the ECO's margin of 0.15 ns. Run R18
 # ended global route at +0.128 ns at fast, read +0.085 ns extracted, and the
 # ECO added 61 hold buffers to reach 0.15 ns. Run R19 repaired to 0.25 ns

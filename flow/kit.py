@@ -55,6 +55,12 @@ TIE_LO = ("sg13g2_tielo", "L_LO")
 # layer within 1%: the estimate under test does not steer the wire. The
 # earlier fits (1.21e-4 of run R4, 1.05e-4 of E2 and E3) came from layouts
 # of other rules.
+# The final layouts of this rule then extracted 9.39e-5 (R16, R18), 9.99e-5
+# (R22, R24, 146.5 mm of TopMetal1) and 1.114e-4 pF/um (R25, 170.4 mm): the
+# figure moves with the layout by more than the 10% band, since it is the
+# coupling of each wire to its neighbours there. The estimate is the middle of
+# that spread, 1.02e-4 (the geometric mean of its ends, 1.023e-4, to three
+# digits), which lies within 9% of each of those layouts.
 LAYER_RC = [
     ("Metal1", 8.54576e-3, 1.69121e-4,
      "ORFS platform correlation for resistance. Its capacitance (1e-10) is a placeholder, so Metal2's is used, "
@@ -64,7 +70,7 @@ LAYER_RC = [
     ("Metal3", 4.43e-4, 1.74e-4, "fitted to this block's extraction"),
     ("Metal4", 4.36e-4, 1.52e-4, "fitted to this block's extraction"),
     ("Metal5", 4.43e-4, 2.05e-4, "fitted to this block's extraction"),
-    ("TopMetal1", 1.28e-5, 9.39e-5, "fitted to this block's extraction (capacitance: runs R16 and R18)"),
+    ("TopMetal1", 1.28e-5, 1.02e-4, "fitted to this block's extraction (capacitance: the middle of runs R16 to R25)"),
 ]
 
 # via, resistance per cut (kohm), source

@@ -155,6 +155,41 @@ proc next_drive { master } {
   return ""
 }
 
+# Drive-strength rule on setup paths: a driver on a path within window ns of
+# the worst setup slack at slow whose output slew is over limit takes the
+# next drive strength of its function.
+proc step_up_setup_drivers { limit window } {
+  set stepped 0
+  set drivers {}
+  set slack_max [expr { [worst_slack max slow] + $window }]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $slack_max] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" || [pin_slew $pin] <= $limit } {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "" || $iterm eq "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK" || [lsearch -exact $drivers $inst] >= 0 } {
+        continue
+      }
+      lappend drivers $inst
+    }
+  }
+  foreach inst $drivers {
+    set stronger [next_drive [$inst getMaster]]
+    if { $stronger ne "" } {
+      $inst swapMaster $stronger
+      incr stepped
+    }
+  }
+  return $stepped
+}
+
 proc step_up_slow_outputs { limit } {
   set stepped 0
   foreach inst [[ord::get_db_block] getInsts] {
