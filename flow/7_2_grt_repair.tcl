@@ -13,6 +13,7 @@ source flow/timing_report.tcl
 read_db $build/7_1_grt.odb
 set ::clock_tree_built 1
 read_constraints
+set_read_back_allowance
 if { ![grt::have_routes] } {
   utl::error FLW 77 "7_1_grt.odb holds no global route"
 }

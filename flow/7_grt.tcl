@@ -16,6 +16,7 @@ source flow/timing_report.tcl
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_constraints
+set_read_back_allowance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_LAYER_HORIZONTAL)-$::env(CLOCK_LAYER_VERTICAL)
 set_dont_use [concat $::kit_dont_use $::kit_cells_hold]

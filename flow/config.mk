@@ -133,6 +133,10 @@ GRT_SETUP_MARGIN = 0.1
 # global route's +0.115 ns.
 GRT_SETUP_SLEW = 0.54
 GRT_SETUP_WINDOW = 0.5
+# coupling allowance of the BIST read-back registers at global route
+# (flow/timing_report.tcl): with the step-up above, R25's read-back paths
+# read 0.29 to 0.31 ns worse extracted than on global routes (probe P3).
+GRT_READ_BACK_ALLOWANCE = 0.3
 # Hold is repaired at global route to the ECO's margin of 0.15 ns. Run R18
 # ended global route at +0.128 ns at fast, read +0.085 ns extracted, and the
 # ECO added 61 hold buffers to reach 0.15 ns. Run R19 repaired to 0.25 ns

@@ -155,6 +155,31 @@ proc next_drive { master } {
   return ""
 }
 
+# Coupling allowance of the BIST read-back at global route: the registers
+# that drive the bist_dout ports take GRT_READ_BACK_ALLOWANCE ns of setup
+# uncertainty on top of their clock's. The per-layer estimate holds on
+# average, but the read-back bus runs its bits side by side across the die,
+# and in run R25 its paths read 0.29 to 0.31 ns worse extracted than on global
+# routes, with the drivers of GRT_SETUP_SLEW stepped up (probe P3; 0.69 ns
+# without), where the rest of the design read better. The stage's slack,
+# repairs and step-ups therefore count it. Pin uncertainty replaces the
+# clock's, so the sum is set.
+proc set_read_back_allowance { } {
+  set text [read [set file [open $::env(SDC_FILE)]]]
+  close $file
+  if { ![regexp {set_clock_uncertainty -setup (\S+) \[get_clocks clk_core\]} $text -> clock_uncertainty] } {
+    utl::error FLW 176 "no setup uncertainty of clk_core in $::env(SDC_FILE)"
+  }
+  set registers [get_fanin -to [get_ports bist_dout*] -startpoints_only -only_cells]
+  set pins [get_pins -of_objects $registers -filter "direction==input && is_clock==1"]
+  if { [llength $registers] != 64 || [llength $pins] != 64 } {
+    utl::error FLW 177 "[llength $registers] registers and [llength $pins] clock pins drive bist_dout, not 64"
+  }
+  set uncertainty [expr { $clock_uncertainty + $::env(GRT_READ_BACK_ALLOWANCE) }]
+  set_clock_uncertainty -setup $uncertainty $pins
+  utl::info FLW 178 [format "BIST read-back registers: setup uncertainty %.3f ns at 64 clock pins" $uncertainty]
+}
+
 # Drive-strength rule on setup paths: a driver on a path within window ns of
 # the worst setup slack at slow whose output slew is over limit takes the
 # next drive strength of its function.
