@@ -128,14 +128,14 @@ GRT_SETUP_MARGIN = 0.1
 # 1.40 times, most of it coupling to a long parallel neighbour, which the
 # per-layer estimate cannot see; two sg13g2_buf_2 on the path read 0.549 and
 # 0.550 ns. 0.54 ns is the 0.75 ns target over that ratio. On R25's
-# databases (probe P3) the rule picks 33 drivers, and with them stepped up the
+# databases (probe K1) the rule picks 33 drivers, and with them stepped up the
 # worst setup before the ECO reads -0.083 ns in place of -0.472 ns against
 # global route's +0.115 ns.
 GRT_SETUP_SLEW = 0.54
 GRT_SETUP_WINDOW = 0.5
 # coupling allowance of the BIST read-back registers at global route
 # (flow/timing_report.tcl): with the step-up above, R25's read-back paths
-# read 0.29 to 0.31 ns worse extracted than on global routes (probe P3).
+# read 0.29 to 0.31 ns worse extracted than on global routes (probe K1).
 GRT_READ_BACK_ALLOWANCE = 0.3
 # Hold is repaired at global route to the ECO's margin of 0.15 ns. Run R18
 # ended global route at +0.128 ns at fast, read +0.085 ns extracted, and the

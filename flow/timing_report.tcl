@@ -160,7 +160,7 @@ proc next_drive { master } {
 # uncertainty on top of their clock's. The per-layer estimate holds on
 # average, but the read-back bus runs its bits side by side across the die,
 # and in run R25 its paths read 0.29 to 0.31 ns worse extracted than on global
-# routes, with the drivers of GRT_SETUP_SLEW stepped up (probe P3; 0.69 ns
+# routes, with the drivers of GRT_SETUP_SLEW stepped up (probe K1; 0.69 ns
 # without), where the rest of the design read better. The stage's slack,
 # repairs and step-ups therefore count it. Pin uncertainty replaces the
 # clock's, so the sum is set.

@@ -557,6 +557,36 @@ Run table
      -
      -
      - ``r25_release.rst``
+   * - K1
+     - R25's global-route database and routed database before the ECO, ``runs/k1_three_drivers.tcl``, ``runs/k1_step_up_grt.tcl``, ``runs/k1_step_up_drt.tcl``
+     - step-up rules for slow drivers, timed on the routed extraction with the drivers swapped
+     - -0.083 (before the ECO, rule B; R25 -0.472)
+     -
+     - +0.109
+     -
+     -
+     -
+     - ``r27_release.rst``
+   * - K2
+     - R25's global-route database, ``runs/k2_read_back_repair.tcl``
+     - setup repair with 0.3 and 0.45 ns more uncertainty at the BIST read-back registers, then rule B
+     - +0.334 / +0.336 (global route, without the allowance)
+     -
+     - +0.082
+     -
+     -
+     -
+     - ``r27_release.rst``
+   * - R26
+     - a54d57a clean clone from an empty folder, ``make signoff THREADS=12``
+     - global route; stopped at the start of detailed routing
+     - +0.166 (global route)
+     - 0
+     - +0.082
+     - 0
+     -
+     -
+     - ``r27_release.rst``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

@@ -40,8 +40,17 @@ extraction before the ECO (-0.472 ns, a BIST read-back path; 0.131 ns from
 sign-off's +0.246 ns). Beside it, `signoff run --record -j 12` on the same layout
 with the bench of 05baa72 (the three new tests) gave SIGNOFF PASS (28
 checks passed; the record written, not compared), and its record
-(`runs/signoff.csv`) is committed in 8855438, tagged `v1.4`. The correlation item is open in `signoff/pending`. The flow is
-release 1.3's, unchanged.
+(`runs/signoff.csv`) is committed in 8855438, tagged `v1.4`. The correlation item is open in `signoff/pending`. R25's flow is
+release 1.3's, unchanged. Commits a54d57a and 5e598e2 then change the flow
+for a second layout of the same RTL (`runs/r27_release.rst`): global
+route steps up slow drivers on near-worst setup paths, counts a 0.3 ns
+coupling allowance at the BIST read-back registers, and takes TopMetal1's
+capacitance estimate from the middle of the spread seen so far (probes K1
+and K2 on R25's databases). Its run, R27 (`make signoff THREADS=12` from a
+clean clone of 5e598e2), was in the ECO's detailed routing at the time of
+this commit: global route +0.115 ns (allowance counted), the routed
+extraction before the ECO +0.075 ns, 0.040 ns apart; 242 nets rerouted by
+the ECO. The table below stays R25's until R27 ends.
 
 Releases are named by commit (`runs/README.rst`). Release 1.3 is commit
 a42ffc7, signed off on run R24: `make signoff THREADS=8` from a clean
@@ -311,12 +320,24 @@ R4; `runs/README.rst` lists every run with its commit.
   only this SRAM of the eight was not found), and two on the hold delay
   cell `hold28291` beside group 0's cross SRAM. Their ratios were not read
   and they are not mended.
-- TopMetal1's extracted capacitance per um follows its estimate: refitted
-  from 1.21e-4 to 1.05e-4 pF/um (E2, E3), the layer drew more wire (145 mm
-  of 6.43 m in R16, against 30 mm in R14) and extracted 9.39e-5, so the
-  estimate reads 1.118 of it. The fit itself now decides (standard error
-  4.0% in capacitance, 7.9% in resistance). The placement estimate per um
-  was not fitted again.
+- TopMetal1's extracted capacitance per um moves from layout to layout by
+  more than the 10% band: 9.39e-5 pF/um on R16 and R18, 9.99e-5 on R22 and
+  R24, 1.114e-4 on R25, with 146 to 170 mm of wire on the layer. Probe E4
+  showed that global route's layer choice does not follow the estimate, and
+  no rule per net class was written. The estimate is 1.02e-4 since commit
+  a54d57a, the middle of that spread, within 9% of each; a new layout can
+  still fall outside it. The placement estimate per um was not fitted
+  again.
+- Global route counts 0.3 ns more setup uncertainty at the 64 BIST
+  read-back registers (commit 5e598e2), an allowance for the coupling of the
+  read-back bus, whose bits run side by side across the die: on R25 those
+  paths read 0.29 to 0.31 ns worse extracted than on global routes, path for
+  path, after the setup-path step-up (probe K1), while the rest of the
+  design read better. The figure comes from one layout, applies to those
+  registers by a query of the `bist_dout` ports, and makes global route
+  repair the read-back paths to 0.4 ns; the estimate itself still has no
+  coupling term, so another bus that runs its bits side by side would lose
+  the same unseen.
 - Placement holds slew to 0.75 ns on its own estimate, but on E2's global
   routes 20 outputs of X1 cells (placement buffers and AOI gates) on paths
   within 0.5 ns of the worst read 0.77 to 1.21 ns, and the worst routed
