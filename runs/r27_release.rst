@@ -142,4 +142,11 @@ its three rounds) to +0.115 ns, hold +0.085 ns at fast; no overflow. The
 counted; +0.415 ns without it) to +0.263 ns, then
 ``u_cell_table.state[102]`` at +0.279 ns.
 
-RESULTS_PENDING
+Detailed routing took 10,829 s, with seven rounds of antenna repair (102,
+11, 6, 2, 1, 1 and 1 nets). The routed extraction before the ECO read
+setup +0.075 ns at slow and hold +0.097 ns at fast: 0.040 ns from global
+route's +0.115 ns. The ECO stepped up 12 slow drivers on setup paths,
+inserted 93 hold buffers (hold +0.150 ns at fast on its estimate), 14
+buffers of design repair in 12 nets and one more step-up, and rerouted 242
+nets (R25: 458). Its detailed routing held 88 violations at its fifth iteration
+when this record was written.
