@@ -148,5 +148,5 @@ setup +0.075 ns at slow and hold +0.097 ns at fast: 0.040 ns from global
 route's +0.115 ns. The ECO stepped up 12 slow drivers on setup paths,
 inserted 93 hold buffers (hold +0.150 ns at fast on its estimate), 14
 buffers of design repair in 12 nets and one more step-up, and rerouted 242
-nets (R25: 458). Its detailed routing held 88 violations at its fifth iteration
-when this record was written.
+nets (R25: 458). Its detailed routing reached no violation at its 8th iteration; an
+antenna round for 8 nets followed, under way when this record was written.
