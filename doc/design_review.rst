@@ -45,12 +45,12 @@ covers it. Bench tests are named by their ``+test`` plusarg. A run in
      - The skew budget was spent twice. A 3.2 mm spine fed from one end spreads its taps by about 0.3 ns, SRAM clocks were to arrive 0.3 ns early, and gated against free branches adds about 0.1 ns, 0.7 to 0.9 ns in all against the 0.6 ns limit.
      - serious
      - The taps are fed by a balanced tree from the channel's centre, with at most 0.15 ns between taps. The skew budget is split into 0.15 ns between taps, 0.3 ns in the leaves and 0.1 ns gated against free, and SRAM clocks are balanced, not early.
-     - ``make check-clock`` (``flow/check_clock.tcl``): insertion delay and skew at the slow corner over every ``clk_core`` sink, SRAM clock pins included, on the clock-tree database and on the final database with its extracted parasitics (run R2, and each release run since; for release 1.3 run R24: insertion 2.585 ns, skew 0.308 ns; for release 1.4 run R25: insertion 2.595 ns, skew 0.322 ns)
+     - ``make check-clock`` (``flow/check_clock.tcl``): insertion delay and skew at the slow corner over every ``clk_core`` sink, SRAM clock pins included, on the clock-tree database and on the final database with its extracted parasitics (run R2, and each release run since; for release 1.3 run R24: insertion 2.585 ns, skew 0.308 ns; for release 1.4 run R25: insertion 2.595 ns, skew 0.322 ns; its second layout, run R27: insertion 2.641 ns, skew 0.348 ns)
    * - 7
      - Hold at the SRAM inputs was not budgeted at the slow corner, where the SRAM's Liberty asks 0.7 to 1.0 ns, against 0.35 ns at the fast corner.
      - minor
      - Hold is met at both corners, with delay cells budgeted on the SRAM inputs and shared ahead of the BIST fan-out.
-     - ``signoff run`` slack at the slow, typical and fast corners in both modes, on the routed and extracted database (run R2, and each release run since; for release 1.3 run R24: setup +0.275 ns, hold +0.140 ns; for release 1.4 run R25: setup +0.246 ns, hold +0.150 ns)
+     - ``signoff run`` slack at the slow, typical and fast corners in both modes, on the routed and extracted database (run R2, and each release run since; for release 1.3 run R24: setup +0.275 ns, hold +0.140 ns; for release 1.4 run R25: setup +0.246 ns, hold +0.150 ns; its second layout, run R27: setup +0.263 ns, hold +0.146 ns)
    * - 8
      - The size figures disagreed. The unit table summed to about 28,600 cells, and 0.6 mm2 left under 9 um2 for each cell other than the flip-flops.
      - minor

@@ -386,7 +386,8 @@ layers alone (Metal1 to TopMetal1). ``flow/spares.tcl`` inserts them after
 global placement, and every later stage keeps them in place. Run R22 is the
 first to route them, and release 1.3 (commit a42ffc7, run R24) holds the
 same layout (``runs/r19_release.rst``); releases 1.0 to 1.2 have no spare
-cells. Release 1.4 (run R25, a new layout of the same flow) holds 784.
+cells. Release 1.4 holds 784 in both its layouts (run R25, of release 1.3's
+flow, and run R27, of commit 5e598e2).
 
 .. image:: spares.png
    :alt: spare cells of run R22
@@ -492,7 +493,8 @@ fills the rest: in run R17, 26,430 ``sg13g2_decap_8`` (35.46 fF each) and
 clean. Release 1.2 (run R18) holds the same cells. The flow after it placed
 26,391 ``sg13g2_decap_8`` and 3,581 ``sg13g2_decap_4`` in run R19, again
 1,000.0 pF, 26,367 and 3,628 in run R22 and in release 1.3 (run R24,
-the same layout), and 26,316 and 3,729 in release 1.4 (run R25), whose ranking feeds the static drop analysis at
+the same layout), 26,316 and 3,729 in release 1.4's first layout (run R25), and 26,307 and
+3,747 in its second (run R27), whose ranking feeds the static drop analysis at
 sign-off's 2,256 VDD feed points.
 Their leakage, from the kit's Liberty, is gate leakage and follows the
 supply voltage, so it is highest at the fast corner:

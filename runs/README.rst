@@ -54,6 +54,14 @@ them, but a clone does not always carry tags.
        against release 1.3's and on correlation (TopMetal1 capacitance 0.843;
        global route 0.587 ns from the routed extraction before the ECO)
      - ``r25_release.rst``, ``r25_reports/``
+   * - 1.4, second layout
+     - 5e598e2 (the RTL of 7f31e7c, bench of 05baa72, flow of 5e598e2)
+     - R27
+     - SIGNOFF PASS (``signoff run --record``); ``make signoff`` fails on the record
+       against R25's (excepted endpoints 16,650 against 16,646) and on
+       correlation (TopMetal1 capacitance 1.242); global route 0.040 ns from
+       the routed extraction before the ECO
+     - ``r27_release.rst``, ``r27_reports/``
 
 Run table
 ---------
@@ -587,6 +595,16 @@ Run table
      -
      -
      - ``r27_release.rst``
+   * - R27
+     - 5e598e2 clean clone from an empty folder, ``make signoff THREADS=12`` (release 1.4, second layout)
+     - GDS, views, ``make signoff`` (fails on the record and on TopMetal1's correlation), ``signoff run --record``
+     - +0.263 (func), +3.554 (shift)
+     - 0
+     - +0.146
+     - 0
+     - 0
+     - cell area 912,641 (sign-off)
+     - ``r27_release.rst``, ``r27_reports/``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

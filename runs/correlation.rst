@@ -13,6 +13,48 @@ signed off with run R14, whose final database is byte for byte that of R13
 and gives every figure of R11 (``runs/r11_clean.rst``); those of R8, R4 (the
 first one-lane run) and R2 (two lanes) follow for comparison.
 
+Release 1.4, second layout (run R27)
+------------------------------------
+
+Run R27 (``runs/r27_release.rst``) is the layout of commit 5e598e2: release
+1.4's RTL with global route's setup-path step-up, its coupling allowance of
+0.3 ns at the BIST read-back registers, and TopMetal1's capacitance
+estimate at 1.02e-4 pF/um. The global-route figure now holds; TopMetal1's
+capacitance does not, and the correlation row of ``signoff/pending`` stays
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R27
+     - Band
+   * - global-route setup against the routed extraction before the ECO
+     - 0.040 ns (+0.115 against +0.075)
+     - 0.3 ns
+   * - global-route setup against sign-off's
+     - 0.148 ns (+0.115 against +0.263)
+     - 0.3 ns
+   * - capacitance, estimate over extraction (s.e.)
+     - Metal2 0.979 (1.3%), Metal3 0.973 (0.5%), Metal4 1.036 (0.7%),
+       Metal5 0.981 (0.3%), TopMetal1 1.242 (9.0%), miss
+     - 0.9 to 1.1
+   * - resistance, estimate over extraction (s.e.)
+     - Metal2 0.994 (0.1%), Metal3 0.998 (0.1%), Metal4 1.003 (0.1%),
+       Metal5 0.999 (0.0%), TopMetal1 1.154 (20.0%)
+     - 0.9 to 1.1
+   * - stage margins (setup lost / margin)
+     - placement 0.111 / 0.5, clock tree 0.154 / 0.4, global route -0.148 /
+       0.1 ns; hold within each
+     - pass
+
+Global route's figure counts the read-back allowance; without it the
+read-back paths stood at +0.415 ns on global routes and read +0.075 ns
+routed before the ECO. TopMetal1 carried 77.2 mm on R27 (R25 170.4 mm,
+R22 and R24 146.5 mm) and extracted 8.21e-5 pF/um; over these layouts its
+capacitance per um rises with the wire it carries, which an estimate of one
+figure cannot follow.
+
 Release 1.4 (run R25)
 ---------------------
 

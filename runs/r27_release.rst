@@ -132,7 +132,7 @@ Run R27: the release run
 ------------------------
 
 A clean clone of 5e598e2 ran ``make signoff THREADS=12`` from an empty build
-folder in one go, from 03:15.
+folder in one go, from 03:15 to 09:06 (exit status 2).
 
 Global route (FLW 70): first route -0.710 ns (allowance counted), after its
 repair +0.092 ns, after the antenna repair +0.047 ns, hold repair to +0.145
@@ -148,5 +148,60 @@ setup +0.075 ns at slow and hold +0.097 ns at fast: 0.040 ns from global
 route's +0.115 ns. The ECO stepped up 12 slow drivers on setup paths,
 inserted 93 hold buffers (hold +0.150 ns at fast on its estimate), 14
 buffers of design repair in 12 nets and one more step-up, and rerouted 242
-nets (R25: 458). Its detailed routing reached no violation at its 8th iteration; an
-antenna round for 8 nets followed, under way when this record was written.
+nets (R25: 458). Its detailed routing reached no violation at its 8th iteration; antenna
+rounds for 8, 3 and 1 nets followed, each a full pass of the router's
+first iterations, and the ECO took 6,991 s in all (R25: 1,543 s). The
+final stage's extraction read setup +0.219 ns at slow and hold +0.146 ns at
+fast.
+
+``signoff run`` (inside ``make signoff``) passed 28 checks and failed the
+record, which compares with release 1.4's first record (R25): excepted
+endpoints 16,650 against 16,646. Figures: setup +0.263 ns (func, slow),
++3.554 ns (shift, slow), hold +0.146 ns (fast), power 39.98 mW, static drop
+0.502 mV (0.042%), cell area 912,641 um2, 53,511 placed cells, clock skew
+0.331 ns, port-register skew 0.189 ns, TopMetal1 77.2 mm of 6.51 m of wire.
+
+Own checks of ``make signoff`` (``runs/r27_reports/``): every one passes
+but correlation, and ``make signoff`` ended with exit status 2.
+
+* Stage slack passes: placement lost 0.111 of 0.5 ns, clock tree 0.154 of
+  0.4, global route -0.148 of 0.1; global route's +0.115 ns lies 0.040 ns
+  from the routed extraction before the ECO (+0.075 ns; R25 0.587 ns) and
+  0.148 ns from sign-off's +0.263 ns.
+* The per-layer fit fails on TopMetal1: capacitance 1.242 of its estimate
+  (1.02e-4 against 8.21e-5 pF/um, standard error 9.0%), resistance 1.154
+  (standard error 20%). Metal2 to Metal5 read 0.973 to 1.036 in
+  capacitance and 0.994 to 1.003 in resistance. TopMetal1 carried 77.2 mm,
+  against 170.4 mm on R25 and 146.5 mm on R22 and R24: across R22 to R27
+  its capacitance per um rises with the wire it carries (8.21e-5, 9.99e-5,
+  1.114e-4 pF/um), as the coupling of more neighbours would. Why R27 put
+  half as much wire there was not traced; the estimate under test does not
+  steer global route's layers (probe E4), and R27's first global route
+  differs from R25's in the step-up and the allowance. The middle of the
+  earlier spread was not enough, and the item stays open in
+  ``signoff/pending``.
+* Clock: insertion delay 2.641 ns (limit 2.7), skew 0.348 ns (limit 0.6),
+  5,224 sinks. Worst paths: 92 setup endpoints within 0.5 ns of the worst,
+  worst output slew 0.601 ns, none over 0.75 ns. Spares 784, 22,309.9 um2,
+  farthest register 95.3 um, core utilization 56.8%. Supply current at
+  worst 0.1722 of the limit (VDD, Metal1). Scan shift through all nine
+  chains, the four-state simulation, the floorplan targets (starting
+  utilization 52.03%, aspect 1.4948) and the views' load-back pass.
+
+On the flow's final extraction the worst setup endpoints listed in the
+final stage's report (``9_final.rpt``) are read-back registers, from +0.219
+ns (``bist_dout[48]``); the read-back paths still set the block's setup
+figure.
+
+Record run
+----------
+
+In a clean clone of 5e598e2 whose build folder is R27's, ``signoff run
+signoff/ebla_dds.toml --record -j 6 --out build/signoff-record`` ran from
+08:45 beside ``make signoff``'s own run and ended at 09:17: SIGNOFF PASS,
+28 checks passed, the record written and not compared, with the same
+figures as ``make signoff``'s run (``runs/r27_reports/record_run_excerpt.txt``).
+Its record, ``runs/signoff.csv``, is committed with this record.
+
+Not run on R27's GDS: ``make drc-extra`` and ``make antenna-deck`` (R25's
+layout passed both; the stricter antenna copy found 22 there).

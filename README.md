@@ -9,12 +9,13 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R25](runs/r25_route.png)
+![Routed layout, run R27](runs/r27_route.png)
 
-The picture shows run R25, the layout of release 1.4: the eight SRAMs in
+The picture shows run R27, the second layout of release 1.4: the eight SRAMs in
 two rows with their pins facing the channel, the logic in the channel, and
-the BIST and scan buses in the column gaps. Release 1.3's layout (run R22,
-made again by R24) is `runs/r22_route.png`, release 1.2's (run R18)
+the BIST and scan buses in the column gaps. Release 1.4's first layout (run R25) is
+`runs/r25_route.png`, release 1.3's (run R22, made again by R24)
+`runs/r22_route.png`, release 1.2's (run R18)
 `runs/route.png`.
 
 ## Targets and results
@@ -30,27 +31,30 @@ edges nor holds it past the controller's guard cycles, and no BIST access is
 taken in reset; it also mends an assertion of the output FIFO that failed
 after `clk_out` stopped (`runs/r25_release.rst`). The RTL is unchanged since.
 
-**Release 1.4 is the layout of commit 7f31e7c, run R25, with the
-correlation record open.** `make signoff THREADS=12` from a clean clone of
-7f31e7c and an empty build folder, in one go, passed every check of
-`signoff run` but the record, which compared with release 1.3's, and every
-own check but `make correlation`: TopMetal1's capacitance reads 0.843 of its
-estimate, and global route's setup (+0.115 ns) lies 0.587 ns above the routed
-extraction before the ECO (-0.472 ns, a BIST read-back path; 0.131 ns from
-sign-off's +0.246 ns). Beside it, `signoff run --record -j 12` on the same layout
-with the bench of 05baa72 (the three new tests) gave SIGNOFF PASS (28
-checks passed; the record written, not compared), and its record
-(`runs/signoff.csv`) is committed in 8855438, tagged `v1.4`. The correlation item is open in `signoff/pending`. R25's flow is
-release 1.3's, unchanged. Commits a54d57a and 5e598e2 then change the flow
-for a second layout of the same RTL (`runs/r27_release.rst`): global
-route steps up slow drivers on near-worst setup paths, counts a 0.3 ns
-coupling allowance at the BIST read-back registers, and takes TopMetal1's
-capacitance estimate from the middle of the spread seen so far (probes K1
-and K2 on R25's databases). Its run, R27 (`make signoff THREADS=12` from a
-clean clone of 5e598e2), was in the ECO's detailed routing at the time of
-this commit: global route +0.115 ns (allowance counted), the routed
-extraction before the ECO +0.075 ns, 0.040 ns apart; 242 nets rerouted by
-the ECO. The table below stays R25's until R27 ends.
+**Release 1.4 is the layout of commit 5e598e2, run R27, with the
+correlation record open on TopMetal1.** `make signoff THREADS=12` from a
+clean clone of 5e598e2 and an empty build folder, in one go, passed every
+check of `signoff run` but the record, which compared with the first
+layout's (excepted endpoints 16,650 against 16,646), and every own check
+but `make correlation`, which fails on TopMetal1's capacitance: 1.242 of its
+estimate. Global route's setup (+0.115 ns) now lies 0.040 ns from the
+routed extraction before the ECO (+0.075 ns) and 0.148 ns from sign-off's
+(+0.263 ns). Beside it, `signoff run --record` on the same layout gave
+SIGNOFF PASS (28 checks passed; the record written, not compared), and its
+record (`runs/signoff.csv`) is committed (`runs/r27_release.rst`). 5e598e2 holds the RTL of 7f31e7c
+and the bench of 05baa72; its flow differs from release 1.3's in global
+route only: drivers on near-worst setup paths with a slew over 0.54 ns are
+stepped up, the BIST read-back registers carry a 0.3 ns coupling allowance,
+and TopMetal1's capacitance estimate is 1.02e-4 pF/um (probes K1 and K2 on
+R25's databases). The commits after it change records, documents and
+comments only.
+
+Release 1.4's first layout, run R25 (the same RTL with release 1.3's flow,
+`runs/r25_release.rst`), signed off with its own record (8855438, tag
+`v1.4`), but its routed extraction before the ECO read 0.587 ns below
+global route, on the BIST read-back, and TopMetal1 read 0.843 of its
+estimate. Run R26 (a54d57a, without the allowance) was stopped after
+global route.
 
 Releases are named by commit (`runs/README.rst`). Release 1.3 is commit
 a42ffc7, signed off on run R24: `make signoff THREADS=8` from a clean
@@ -109,47 +113,46 @@ is release 1.3. Its figures are R24's, which equal R22's, so the reports
 in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
 An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of 05baa72, which holds release
-1.4's RTL, bench and documents, with an empty home folder (about 17
-minutes, exit status 0; mutants 93.3%, control 95.0% in its draw).
-It passed again on a clean clone of 8855438, the commit tagged `v1.4`
-(about 15 minutes, exit status 0); the commits after it change records
-and documents only.
+CI (`.ci/run`) passed on a clean clone of 5e598e2, the flow of release
+1.4's second layout, with an empty home folder (about 20 minutes, run at
+low priority beside R27, exit status 0); the commits after it change
+records, documents and comments only. It had passed on 05baa72 and
+8855438 before.
 
-| Target | Limit | Result (release 1.4: run R25, `make signoff THREADS=12` at 7f31e7c; excerpt and reports `runs/r25_reports/`) | Judged by |
+| Target | Limit | Result (release 1.4: run R27, `make signoff THREADS=12` at 5e598e2; excerpt and reports `runs/r27_reports/`) | Judged by |
 |---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.246 ns | `signoff run` slack |
-| setup, shift (reset bypass included) | WNS >= 0 | +3.481 ns | `signoff run` slack |
-| hold, func and shift, all corners | WNS >= 0 | +0.150 ns | `signoff run` slack |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.263 ns | `signoff run` slack |
+| setup, shift (reset bypass included) | WNS >= 0 | +3.554 ns | `signoff run` slack |
+| hold, func and shift, all corners | WNS >= 0 | +0.146 ns | `signoff run` slack |
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.189 ns | `signoff run` |
-| static IR drop, fed at the chip's straps | <= 3% per rail | 0.047% (0.561 mV) | `signoff run` ir |
-| DRC | clean | clean, main rules; the kit's extra rules clean on R25's layout (3,990 s, SRAMs as black boxes, density not checked) | `signoff run` drc, `make drc-extra` |
-| antennas, kit deck on the GDS | no violation | 0 violations on R25's GDS; the stricter copy finds 22 (Ant.b of Metal4 to TopMetal2), not traced; R22's had 32 (probe A1) | `make antenna-deck` |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.042% (0.502 mV) | `signoff run` ir |
+| DRC | clean | clean, main rules; the kit's extra rules clean on R25's layout (3,990 s, SRAMs as black boxes, density not checked), not run on R27's | `signoff run` drc, `make drc-extra` |
+| antennas, kit deck on the GDS | no violation | not run on R27's GDS; on R25's, 0 violations, and the stricter copy found 22 (Ant.b of Metal4 to TopMetal2), not traced; R22's had 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
-| RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.977 to 1.014, TopMetal1 0.843 (s.e. 3.0%, miss); resistance 0.991 to 1.000, TopMetal1 0.915 (s.e. 5.4%) | `flow/correlation.py`, fails |
-| global-route setup against extracted | within 0.3 ns | +0.115 ns: 0.131 ns from sign-off's +0.246 ns; 0.587 ns from the routed extraction before the ECO (-0.472 ns), a miss | `flow/stage_slack.py`, fails |
-| stage margins | loss within each stage's margin | pass at placement (0.128 of 0.5 ns), clock tree (0.171 of 0.4) and global route | `flow/stage_slack.py` |
-| ECO size | flow aim: a clean-up of a few tens of nets | 458 nets rerouted (176 hold buffers for 178 endpoints, 39 drivers stepped up or buffered, 7 buffers of design repair), above the aim; cause of the hold share in probe H1 (release 1.3) | `flow/8_eco.tcl` log |
-| cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 102 endpoints in the window, worst output slew 0.597 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
+| RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.973 to 1.036, TopMetal1 1.242 (s.e. 9.0%, miss); resistance 0.994 to 1.003, TopMetal1 1.154 (s.e. 20%) | `flow/correlation.py`, fails |
+| global-route setup against extracted | within 0.3 ns | +0.115 ns (read-back allowance counted): 0.148 ns from sign-off's +0.263 ns; 0.040 ns from the routed extraction before the ECO (+0.075 ns) | `flow/stage_slack.py` |
+| stage margins | loss within each stage's margin | pass at placement (0.111 of 0.5 ns), clock tree (0.154 of 0.4) and global route | `flow/stage_slack.py` |
+| ECO size | flow aim: a clean-up of a few tens of nets | 242 nets rerouted (93 hold buffers, 14 buffers of design repair, 13 drivers stepped up or buffered), above the aim; its route needed three antenna rounds and took 6,991 s; cause of the hold share in probe H1 (release 1.3) | `flow/8_eco.tcl` log |
+| cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 92 endpoints in the window, worst output slew 0.601 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
 | spare cells | about 2% of the logic, a spare within about 100 um of every register | 784 cells (146 flip-flops, 638 gates), 22,309.9 um2 with their tie cells, farthest register 95.3 um, core utilization 56.8% with them | `make check-spares` |
-| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 9 levels, 4,191 sinks, 0.618 ns (over its 0.4 ns target), 2.659 ns; output reset 5, 1,380, 0.267 ns, 1.167 ns; `scan_en` 10, 5,456, 0.669 ns (over 0.4 ns); `bist_sel` 3 levels each, up to 0.320 ns and 1.090 ns | `flow/timing_report.tcl` (stage reports) |
-| supply current density | within the technology LEF's limits | 0.1680 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
-| power | | 40.01 mW on the workload run | `signoff run` power |
-| decoupling capacitance | | 1,000.0 pF in 26,316 `sg13g2_decap_8` and 3,729 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
-| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C), release 1.3's cells; R25 places 0.2% fewer decap_8 and 2.8% more decap_4 for the same capacitance | Liberty leakage per cell (integration notes) |
+| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 8 levels, 4,190 sinks, 0.402 ns (just over its 0.4 ns target), 2.099 ns; output reset 5, 1,380, 0.269 ns, 1.169 ns; `scan_en` 10, 5,451, 0.888 ns (over its 0.4 ns target); `bist_sel` 3 levels each, up to 0.309 ns and 1.156 ns | `flow/timing_report.tcl` (stage reports) |
+| supply current density | within the technology LEF's limits | 0.1722 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
+| power | | 39.98 mW on the workload run | `signoff run` power |
+| decoupling capacitance | | 1,000.0 pF in 26,307 `sg13g2_decap_8` and 3,747 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
+| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C), release 1.3's cells; R27 places 0.2% fewer decap_8 and 3.3% more decap_4 for the same capacitance | Liberty leakage per cell (integration notes) |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.595 ns, extracted | `flow/check_clock.tcl` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.322 ns, extracted | `flow/check_clock.tcl` |
-| cells | about 32,000 | 32,668 synthesized; 53,829 placed cells in sign-off's count | `runs/freeze.rst`, `signoff run` size |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.641 ns, extracted | `flow/check_clock.tcl` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.348 ns, extracted | `flow/check_clock.tcl` |
+| cells | about 32,000 | 32,668 synthesized; 53,511 placed cells in sign-off's count | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.05% in the frozen core (R25's `make check-floorplan`) | `make check-floorplan` |
+| starting utilization | 52% | 52.03% in the frozen core (R27's `make check-floorplan`) | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on R25's final netlist | `tests/scan_shift/scan_shift.py` |
+| scan shift through all nine chains | every chain | 9 of 9 on R27's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass | `make four-state` |
-| hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.246 ns and hold +0.150 ns as sign-off; groups 0.133 to 0.569 ns above their own paths | `flow/check_views.py` |
-| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252); the same in R25's record run with the three new tests (bench of 05baa72) | `signoff run` coverage |
-| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98; the same in R25's record run | `signoff run` mutants |
+| hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.263 ns and hold +0.146 ns as sign-off; groups 0.135 to 0.568 ns above their own paths | `flow/check_views.py` |
+| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252) in R27's `signoff run` (bench of 05baa72) | `signoff run` coverage |
+| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98, in R27's `signoff run` | `signoff run` mutants |
 
 ## Status
 
@@ -180,29 +183,34 @@ the worst (`make worst-paths`), the per-layer fit with TopMetal1 at 0.940
 (the correlation record passes, and its pending row is closed), decap
 cells ranked at sign-off's feed points, `make drc-extra` and the kit's
 antenna deck clean on its layout, and `make signoff` from a clean clone
-passing with its record check. Release 1.4 (run R25): the BIST enable
+passing with its record check. Release 1.4 (runs R25 and R27): the BIST enable
 across a core reset (design review rows 5 and 12, bench tests
 `bist_after_reset` and `reset_during_bist`), the FIFO's write-pointer check
 with `clk_out` stopped and restarted (row 13, test `out_clock_stop`), and
 the document corrections of the interface, specification and
-micro-architecture; every sign-off check passes on its layout.
+micro-architecture; every sign-off check passes on both layouts but the record comparison
+with the layout before, and each layout's `signoff run --record` gave
+SIGNOFF PASS.
+
+Release 1.4's second layout (run R27) mends the gap between global route
+and the routed extraction before the ECO: 0.040 ns on R27, against 0.587
+ns on R25, by the setup-path step-up and the read-back allowance (probes K1
+and K2, `runs/r27_release.rst`).
 
 Open in release 1.4: the correlation record, listed in `signoff/pending`.
-TopMetal1's capacitance, 1.118 of its estimate on R16 and R18 and 0.940
-after the refit of probe E4 (R22, R24), reads 0.843 on R25; it was not
-assigned by a rule per net class, as planned, since probe E4 showed that
-global route's layers do not follow the estimate (`runs/correlation.rst`,
-`runs/r19_release.rst`). Global route lies 0.587 ns above R25's routed
-extraction before the ECO, on a BIST read-back path whose `sg13g2_buf_1`
-and `sg13g2_buf_2` drivers carry 9% to 43% more capacitance once routed
-(`runs/r25_release.rst`): they run about the length of their
-global routes on Metal4 and Metal5, and 58% to 75% of their capacitance is
-coupling to one or two long parallel neighbours each, which the per-layer
-estimate cannot see. Mending either
-needs a flow change and a new layout. The core reset and `scan_en` trees
-end at 0.618 and 0.669 ns of slew, over their 0.4 ns target.
+TopMetal1's capacitance reads 1.242 of its estimate on R27 (standard error
+9.0%). Its extracted figure per um was 9.39e-5 on R16 and R18, 9.99e-5 on
+R22 and R24 (146.5 mm of wire), 1.114e-4 on R25 (170.4 mm) and 8.21e-5 on
+R27 (77.2 mm): it rises with the wire the layer carries, and the estimate,
+1.02e-4 since a54d57a, the middle of the earlier spread, cannot follow it.
+A rule for which nets use the layer, or an estimate that follows its use,
+was not written; probe E4 showed that global route's layer choice does not
+follow the estimate. Why R27 put half of R25's wire on TopMetal1 was not
+traced. The `scan_en` tree ends at 0.888 ns of slew, over its 0.4 ns
+target, and the core reset tree at 0.402 ns. The ECO's route took 6,991 s
+with three antenna rounds.
 Open after release 1.3 (`runs/r19_release.rst`, each traced but not
-changed in the flow): the ECO's size (R25: 458 nets; probe H1 traced it to
+changed in the flow): the ECO's size (R27: 242 nets, R25: 458; probe H1 traced it to
 global route and the ECO sharing a 0.15 ns hold margin and to a 0.06 ns
 bias on the BIST ports into the SRAMs, and probe H2 rerouted 103 nets at a
 0.10 ns ECO margin with +0.089 ns of hold at sign-off); the core reset
@@ -213,8 +221,9 @@ without that cell, probe T2); the strict antenna deck's 32 violations
 `runs/r7_default_rule.rst`), R9 to R14 (`runs/r11_clean.rst`), E1, R15, E2
 and E3 (`runs/r15_release.rst`), R14b (`runs/r14_worst_paths.rst`) and
 R15e, R15f, R16, R17 and R18 (`runs/r16_release.rst`), and B1, E4, E5,
-P4, D3, D4, R19 to R24 and H1, H2, T1, T2 and A1 (`runs/r19_release.rst`), and R25
-and C1 (`runs/r25_release.rst`) record the steps from
+P4, D3, D4, R19 to R24 and H1, H2, T1, T2 and A1 (`runs/r19_release.rst`), R25
+and C1 (`runs/r25_release.rst`), and K1, K2, R26 and R27
+(`runs/r27_release.rst`) record the steps from
 R4; `runs/README.rst` lists every run with its commit.
 
 ## Known weaknesses
