@@ -41,7 +41,8 @@ estimate. Global route's setup (+0.115 ns) now lies 0.040 ns from the
 routed extraction before the ECO (+0.075 ns) and 0.148 ns from sign-off's
 (+0.263 ns). Beside it, `signoff run --record` on the same layout gave
 SIGNOFF PASS (28 checks passed; the record written, not compared), and its
-record (`runs/signoff.csv`) is committed (`runs/r27_release.rst`). 5e598e2 holds the RTL of 7f31e7c
+record (`runs/signoff.csv`) is committed in f15282d (`runs/r27_release.rst`).
+5e598e2 holds the RTL of 7f31e7c
 and the bench of 05baa72; its flow differs from release 1.3's in global
 route only: drivers on near-worst setup paths with a slew over 0.54 ns are
 stepped up, the BIST read-back registers carry a 0.3 ns coupling allowance,
@@ -113,11 +114,11 @@ is release 1.3. Its figures are R24's, which equal R22's, so the reports
 in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
 An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of 5e598e2, the flow of release
-1.4's second layout, with an empty home folder (about 20 minutes, run at
-low priority beside R27, exit status 0); the commits after it change
-records, documents and comments only. It had passed on 05baa72 and
-8855438 before.
+CI (`.ci/run`) passed on a clean clone of f15282d, the commit with
+release 1.4's second record, with an empty home folder (exit status 0),
+and before it on 5e598e2, the flow of that layout (about 20 minutes, run
+at low priority beside R27); the commit after f15282d changes the README
+only.
 
 | Target | Limit | Result (release 1.4: run R27, `make signoff THREADS=12` at 5e598e2; excerpt and reports `runs/r27_reports/`) | Judged by |
 |---|---|---|---|
