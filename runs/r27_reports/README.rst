@@ -19,7 +19,8 @@ folder; ``runs/r27_release.rst``):
   against the technology LEF's limits.
 
 ``record_run_excerpt.txt`` holds the check lines of the ``signoff run
---record`` on the same layout. ``make_signoff_excerpt.txt`` holds the verdict lines of the run's ``signoff
+--record`` on the same layout, less the lock check's line (not applicable in
+that run, as in the verdict line). ``make_signoff_excerpt.txt`` holds the verdict lines of the run's ``signoff
 run`` and the summary lines of the own checks, copied from its log.
 ``runs/r27_route.png`` is the stage's own picture of R27's final layout
 (``build/ebla_dds/reports/9_final.png``).
