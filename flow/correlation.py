@@ -229,7 +229,14 @@ def main():
         if extracted[name][1] > 0:
             ratios_r.append(estimate_r / extracted[name][1])
 
+    # signal wire per layer over every routed net, so that a layer left out
+    # of the fit shows how much it carries
+    wire = defaultdict(float)
+    for lengths, _ in routed.values():
+        for layer, length in lengths.items():
+            wire[layer] += length
     lines = [f"routed nets over {LONG_NET_UM:g} um: {len(selected)} of {len(routed)}",
+             "signal wire per layer (mm): " + " ".join(f"{layer} {wire.get(layer, 0.0) / 1000:.1f}" for layer in WIRE_LAYERS),
              f"layers fitted (each at least {LAYER_SHARE:.0%} of 20 nets or more): {' '.join(layers)}",
              "",
              f"{'layer':<10} {'est R':>11} {'ext R':>11} {'R ratio':>8} {'est C':>11} {'ext C':>11} {'C ratio':>8} {'result':>7}"

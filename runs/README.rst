@@ -605,6 +605,16 @@ Run table
      - 0
      - cell area 912,641 (sign-off)
      - ``r27_release.rst``, ``r27_reports/``
+   * - M1
+     - R27's clock-tree and final databases, ``runs/m1_*.tcl``, ``runs/m1_fit.py``, ``make grt THREADS=12`` with ``runs/m1_signal_layers.patch``
+     - TopMetal1's signal wire and its fit; signals capped at Metal5 through global route (not adopted)
+     - +0.122 (global route, capped)
+     - 0
+     - +0.100
+     - 0
+     -
+     -
+     - ``m1_topmetal1.rst``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

@@ -55,6 +55,16 @@ R22 and R24 146.5 mm) and extracted 8.21e-5 pF/um; over these layouts its
 capacitance per um rises with the wire it carries, which an estimate of one
 figure cannot follow.
 
+Probe M1 (``runs/m1_topmetal1.rst``) counted signal nets alone: TopMetal1
+carried 23.3 mm of R27's 6.2 m of signal wire (177 long nets) and 113.9 mm
+of R25's (776), so on R27 the fit gives the layer's figures only to 9% and
+20%, and the 10% band cannot be decided. With the TopVia1 count as a
+further column both layouts read 1.47e-4 to 1.53e-4 pF/um on TopMetal1,
+so the one-figure spread goes with how many TopVia1 cuts come per mm of it.
+Signals capped at Metal5 still left 65 nets on TopMetal1 after global
+route, since its incremental reroutes do not hold the cap; the cap was not
+adopted.
+
 Release 1.4 (run R25)
 ---------------------
 

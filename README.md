@@ -200,14 +200,20 @@ and K2, `runs/r27_release.rst`).
 
 Open in release 1.4: the correlation record, listed in `signoff/pending`.
 TopMetal1's capacitance reads 1.242 of its estimate on R27 (standard error
-9.0%). Its extracted figure per um was 9.39e-5 on R16 and R18, 9.99e-5 on
-R22 and R24 (146.5 mm of wire), 1.114e-4 on R25 (170.4 mm) and 8.21e-5 on
-R27 (77.2 mm): it rises with the wire the layer carries, and the estimate,
-1.02e-4 since a54d57a, the middle of the earlier spread, cannot follow it.
-A rule for which nets use the layer, or an estimate that follows its use,
-was not written; probe E4 showed that global route's layer choice does not
-follow the estimate. Why R27 put half of R25's wire on TopMetal1 was not
-traced. The `scan_en` tree ends at 0.888 ns of slew, over its 0.4 ns
+9.0%; resistance 1.154, standard error 20%). Its extracted figure per um
+was 9.39e-5 on R16 and R18, 9.99e-5 on R22 and R24, 1.114e-4 on R25 and
+8.21e-5 on R27, and the estimate, 1.02e-4 since a54d57a, the middle of the
+earlier spread, cannot follow it. Probe M1 (`runs/m1_topmetal1.rst`, on
+R27's databases, no layout) counted signal nets alone: TopMetal1 carried
+23.3 mm of R27's 6.2 m of signal wire and 113.9 mm of R25's, so on R27 the
+fit cannot decide a 10% band; the amount is set by global route's reroute
+after the hold repair (R25's took the layer's demand from 16,697 to
+41,387, R27's left it at 17,546). Signals capped at Metal5 still left 65
+nets on TopMetal1 after global route, whose incremental reroutes do not
+hold the cap, so the cap was not adopted, and the share of critical nets
+does not steer the layer. No rule or estimate that closes the row was
+found; probe E4 had shown that the layer choice does not follow the
+estimate. The `scan_en` tree ends at 0.888 ns of slew, over its 0.4 ns
 target, and the core reset tree at 0.402 ns. The ECO's route took 6,991 s
 with three antenna rounds.
 Open after release 1.3 (`runs/r19_release.rst`, each traced but not
@@ -332,11 +338,12 @@ R4; `runs/README.rst` lists every run with its commit.
   and they are not mended.
 - TopMetal1's extracted capacitance per um moves from layout to layout by
   more than the 10% band: 9.39e-5 pF/um on R16 and R18, 9.99e-5 on R22 and
-  R24, 1.114e-4 on R25, with 146 to 170 mm of wire on the layer. Probe E4
-  showed that global route's layer choice does not follow the estimate, and
-  no rule per net class was written. The estimate is 1.02e-4 since commit
-  a54d57a, the middle of that spread, within 9% of each; a new layout can
-  still fall outside it. The placement estimate per um was not fitted
+  R24, 1.114e-4 on R25, 8.21e-5 on R27. Probe E4 showed that global
+  route's layer choice does not follow the estimate, and no rule per net
+  class was written. The estimate is 1.02e-4 since commit a54d57a, the
+  middle of that spread; R27 fell outside it. With as little TopMetal1 as
+  R27's (23.3 mm of signal wire) the per-layer fit has standard errors of
+  9% and 20%, too wide to decide the band (probe M1). The placement estimate per um was not fitted
   again.
 - Global route counts 0.3 ns more setup uncertainty at the 64 BIST
   read-back registers (commit 5e598e2), an allowance for the coupling of the
