@@ -121,6 +121,12 @@ critical nets: 428, 426 and 432 signal nets with 30.3, 28.6 and 30.9 mm of
 TopMetal1 guides, worst setup -0.71, -0.70 and -0.71 ns. The share does not
 steer the layer's use.
 
+The same first route with Metal4's adjustment raised from 0.15 to 0.40 and
+to 0.65, to move vertical wire off Metal4, had not ended after 45 minutes
+(each run at four threads beside other work, busy on one core) and was
+stopped; the router printed nothing in that time, so where it spent it was
+not seen.
+
 What this leaves
 ----------------
 

@@ -203,5 +203,10 @@ signoff/ebla_dds.toml --record -j 6 --out build/signoff-record`` ran from
 figures as ``make signoff``'s run (``runs/r27_reports/record_run_excerpt.txt``).
 Its record, ``runs/signoff.csv``, is committed with this record.
 
-Not run on R27's GDS: ``make drc-extra`` and ``make antenna-deck`` (R25's
-layout passed both; the stricter antenna copy found 22 there).
+After the release, ``make antenna-deck``'s command
+(``python3 flow/antenna_deck.py build/ebla_dds/9_final.gds ebla_dds
+build/ebla_dds/antenna_deck``, in R27's folder) read R27's GDS in 2,883 s:
+the kit's deck found no violation; the stricter copy lists 50 (Ant.b: 4 on
+Metal2, 6 on Metal3, 10 on each of Metal4, Metal5, TopMetal1 and
+TopMetal2), against 22 on R25's. They were not traced or mended.
+``make drc-extra`` was not run on R27's GDS (R25's passed).

@@ -129,7 +129,7 @@ only.
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.189 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.042% (0.502 mV) | `signoff run` ir |
 | DRC | clean | clean, main rules; the kit's extra rules clean on R25's layout (3,990 s, SRAMs as black boxes, density not checked), not run on R27's | `signoff run` drc, `make drc-extra` |
-| antennas, kit deck on the GDS | no violation | not run on R27's GDS; on R25's, 0 violations, and the stricter copy found 22 (Ant.b of Metal4 to TopMetal2), not traced; R22's had 32 (probe A1) | `make antenna-deck` |
+| antennas, kit deck on the GDS | no violation | R27's GDS: 0 violations (2,883 s); the stricter copy found 50 (Ant.b: 4 on Metal2, 6 on Metal3, 10 on each of Metal4 to TopMetal2), not traced; R25's had 22, R22's 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.973 to 1.036, TopMetal1 1.242 (s.e. 9.0%, miss); resistance 0.994 to 1.003, TopMetal1 1.154 (s.e. 20%) | `flow/correlation.py`, fails |
 | global-route setup against extracted | within 0.3 ns | +0.115 ns (read-back allowance counted): 0.148 ns from sign-off's +0.263 ns; 0.040 ns from the routed extraction before the ECO (+0.075 ns) | `flow/stage_slack.py` |
