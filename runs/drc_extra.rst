@@ -25,3 +25,9 @@ run does above 10,000 cells, because they take over an hour on this die.
    * - run R14's final GDS, the signed-off layout (equal to R13's by ``strmcmp``)
      - 9,355 s
      - pass (3 of 3 items, ``-j 8``, beside the release run and CI, which slowed it); the SRAMs are black boxes, not checked inside; density was not checked
+   * - run R25's final GDS, release 1.4's first layout
+     - 3,990 s
+     - pass (3 of 3 items, three cores; ``runs/r25_release.rst``); the SRAMs are black boxes, not checked inside; density was not checked
+   * - run R27's final GDS, release 1.4's second layout
+     - 4,230 s
+     - pass (3 of 3 items, ``-j 6``, beside the antenna deck and probe M1; ``runs/r27_release.rst``); the SRAMs are black boxes, not checked inside; density was not checked

@@ -8,7 +8,7 @@ asks for a rule for the layer's use or an estimate that follows it. Probe M1
 tried the first on R27's databases and measured how much the fit can
 decide. No flow change came of it, and no layout was made.
 
-Scripts: ``runs/m1_guides.tcl``, ``m1_first_route.tcl``,
+Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_first_route.tcl``,
 ``m1_incremental.tcl``, ``m1_antenna.tcl``, ``m1_leaks.tcl``,
 ``m1_critical.tcl``, ``m1_fit.py`` and the flow patch
 ``m1_signal_layers.patch``. The global-route runs started from R27's
@@ -55,7 +55,12 @@ first routes put about the same demand on the layer (R25 16,697, R27
 17,617 in the router's table); R25's reroute after the hold repair (9,038
 nets) took it to 41,387, R27's (9,017 nets) left it at 17,546. How much
 signal wire the layer carries is set there, by the incremental reroute of
-the hold repair, and differs between layouts of one flow.
+the hold repair, and differs between layouts of one flow. On R25's
+``7_grt.odb``, 1,981 of the 4,633 signal nets on TopMetal1 touch a hold
+delay cell (an ``sg13g2_dlygate4sd3_1`` drives 925 of them); on R27's, 33
+of 505 (``m1_hold_nets.tcl``). R25's extra TopMetal1 thus came with the
+hold buffers' nets, most of them short; why that reroute took them up on
+R25 and not on R27 was not traced.
 
 What the fit can decide
 -----------------------

@@ -209,4 +209,7 @@ build/ebla_dds/antenna_deck``, in R27's folder) read R27's GDS in 2,883 s:
 the kit's deck found no violation; the stricter copy lists 50 (Ant.b: 4 on
 Metal2, 6 on Metal3, 10 on each of Metal4, Metal5, TopMetal1 and
 TopMetal2), against 22 on R25's. They were not traced or mended.
-``make drc-extra`` was not run on R27's GDS (R25's passed).
+The kit's extra DRC rules (``make drc-extra``'s command, ``signoff run
+signoff/ebla_dds_extra.toml -j 6 --only drc``, in R27's folder) passed on
+R27's GDS: drc 3 of 3 items in 4,230 s, with the SRAMs as black boxes and
+density not checked.

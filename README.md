@@ -48,7 +48,8 @@ route only: drivers on near-worst setup paths with a slew over 0.54 ns are
 stepped up, the BIST read-back registers carry a 0.3 ns coupling allowance,
 and TopMetal1's capacitance estimate is 1.02e-4 pF/um (probes K1 and K2 on
 R25's databases). The commits after it change records, documents and
-comments only.
+comments, and add a line of signal wire per layer to the correlation report
+(4546b02); no stage of the layout changed.
 
 Release 1.4's first layout, run R25 (the same RTL with release 1.3's flow,
 `runs/r25_release.rst`), signed off with its own record (8855438, tag
@@ -128,7 +129,7 @@ only.
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.189 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.042% (0.502 mV) | `signoff run` ir |
-| DRC | clean | clean, main rules; the kit's extra rules clean on R25's layout (3,990 s, SRAMs as black boxes, density not checked), not run on R27's | `signoff run` drc, `make drc-extra` |
+| DRC | clean | clean, main rules; the kit's extra rules clean on R27's layout (4,230 s, SRAMs as black boxes, density not checked; R25's also clean) | `signoff run` drc, `make drc-extra` |
 | antennas, kit deck on the GDS | no violation | R27's GDS: 0 violations (2,883 s); the stricter copy found 50 (Ant.b: 4 on Metal2, 6 on Metal3, 10 on each of Metal4 to TopMetal2), not traced; R25's had 22, R22's 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.973 to 1.036, TopMetal1 1.242 (s.e. 9.0%, miss); resistance 0.994 to 1.003, TopMetal1 1.154 (s.e. 20%) | `flow/correlation.py`, fails |
