@@ -8,7 +8,7 @@ asks for a rule for the layer's use or an estimate that follows it. Probe M1
 tried the first on R27's databases and measured how much the fit can
 decide. No flow change came of it, and no layout was made.
 
-Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_first_route.tcl``,
+Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_hold_wire.py``, ``m1_first_route.tcl``,
 ``m1_incremental.tcl``, ``m1_antenna.tcl``, ``m1_leaks.tcl``,
 ``m1_critical.tcl``, ``m1_fit.py`` and the flow patch
 ``m1_signal_layers.patch``. The global-route runs started from R27's
@@ -58,9 +58,12 @@ signal wire the layer carries is set there, by the incremental reroute of
 the hold repair, and differs between layouts of one flow. On R25's
 ``7_grt.odb``, 1,981 of the 4,633 signal nets on TopMetal1 touch a hold
 delay cell (an ``sg13g2_dlygate4sd3_1`` drives 925 of them); on R27's, 33
-of 505 (``m1_hold_nets.tcl``). R25's extra TopMetal1 thus came with the
-hold buffers' nets, most of them short; why that reroute took them up on
-R25 and not on R27 was not traced.
+of 505 (``m1_hold_nets.tcl``). At global route R25's extra TopMetal1 thus
+came largely with the hold buffers' nets; why that reroute took them up on
+R25 and not on R27 was not traced. Detailed routing then brought much of it
+down: in R25's final layout 255 of the 1,008 signal nets with TopMetal1
+wire touch a hold delay cell, with 34.4 of its 113.9 mm; in R27's, 17 of
+338, with 0.5 of 23.3 mm (``m1_hold_wire.py``).
 
 What the fit can decide
 -----------------------
