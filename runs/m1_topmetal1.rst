@@ -115,7 +115,12 @@ capped (``m1_first_route.tcl``, ``m1_incremental.tcl``,
 (396 um), and the antenna repair's jumpers take that to 11 (814 um); with
 the flow's 30% critical nets the first route leaves 8 (317 um), a hold
 repair rerouted incrementally takes that to 27 (1,886 um), and a full
-route after it still leaves 14 (1,202 um). The nets that keep TopMetal1 in a first route
+route after it still leaves 14 (1,202 um). The same script with
+``-critical_nets_percentage 0`` on its ``-start_incremental`` line left 27
+nets (1,886 um) after the hold repair's reroute, and with
+``-resistance_aware`` on its ``-end_incremental`` line 28 (2,844 um): the
+critical nets and the resistance-aware mode are not what takes the
+rerouted nets past the cap. The nets that keep TopMetal1 in a first route
 (``m1_leaks.tcl``) are long nets of 1.0 to 1.4 mm from ``sg13g2_buf_2`` and
 ``sg13g2_buf_8`` drivers with 14 to 144 um on the layer; why the router
 takes them there was not traced. With the cap the layer would still be
