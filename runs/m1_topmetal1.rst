@@ -8,14 +8,15 @@ asks for a rule for the layer's use or an estimate that follows it. Probe M1
 tried the first on R27's databases and measured how much the fit can
 decide. No flow change came of it, and no layout was made.
 
-Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_hold_wire.py``, ``m1_first_route.tcl``,
-``m1_incremental.tcl``, ``m1_antenna.tcl``, ``m1_leaks.tcl``,
-``m1_critical.tcl``, ``m1_fit.py`` and the flow patch
-``m1_signal_layers.patch``. The global-route runs started from R27's
-clock-tree database: a clone of main with R27's stage databases up to the
-clock tree, in which ``make grt THREADS=12`` rebuilt placement and the tree
-(a comment in ``flow/timing_report.tcl`` had changed since R27) to a
-``6_cts.odb`` equal to R27's byte for byte (``cmp``).
+Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_hold_wire.py``,
+``m1_first_route.tcl``, ``m1_incremental.tcl``, ``m1_antenna.tcl``,
+``m1_leaks.tcl``, ``m1_critical.tcl``, ``m1_fit.py`` and the flow patches
+``m1_signal_layers.patch`` and ``m1_full_reroute.patch``. The global-route
+runs started from R27's clock-tree database: a clone of main with R27's
+stage databases up to the clock tree, in which ``make grt THREADS=12``
+rebuilt placement and the tree (a comment in ``flow/timing_report.tcl`` had
+changed since R27) to a ``6_cts.odb`` equal to R27's byte for byte
+(``cmp``).
 
 How much signal wire TopMetal1 carries
 --------------------------------------
@@ -120,7 +121,14 @@ route after it still leaves 14 (1,202 um). The same script with
 nets (1,886 um) after the hold repair's reroute, and with
 ``-resistance_aware`` on its ``-end_incremental`` line 28 (2,844 um): the
 critical nets and the resistance-aware mode are not what takes the
-rerouted nets past the cap. The nets that keep TopMetal1 in a first route
+rerouted nets past the cap.
+
+``m1_full_reroute.patch`` (the cap, and a full global route before the
+second session's antenna repair) was run the same way: the full route took
+setup from +0.122 to -0.069 ns at slow, left clock-gate pins without
+routes (448 warnings EST-0350), brought 473 nets breaking the antenna rule
+(440 jumpers and 111 diodes repaired them), and the setup repair after it
+stopped with EST-0104, so the stage failed. Not adopted. The nets that keep TopMetal1 in a first route
 (``m1_leaks.tcl``) are long nets of 1.0 to 1.4 mm from ``sg13g2_buf_2`` and
 ``sg13g2_buf_8`` drivers with 14 to 144 um on the layer; why the router
 takes them there was not traced. With the cap the layer would still be
