@@ -110,8 +110,8 @@ TopMetal1. ``make grt THREADS=12`` from R27's tree:
   ``GRT_CRITICAL_NETS=0`` as well: setup +0.137 ns, 84 nets and 25.4 mm
   after the first session.
 
-The cap does not hold. In one session from the same tree, with signals
-capped (``m1_first_route.tcl``, ``m1_incremental.tcl``,
+The cap does not hold. In sessions of their own from the same tree, with
+signals capped (``m1_first_route.tcl``, ``m1_incremental.tcl``,
 ``m1_antenna.tcl``): the first route leaves 6 signal nets on TopMetal1
 (396 um), and the antenna repair's jumpers take that to 11 (814 um); with
 the flow's 30% critical nets the first route leaves 8 (317 um), a hold
@@ -123,16 +123,18 @@ nets (1,886 um) after the hold repair's reroute, and with
 critical nets and the resistance-aware mode are not what takes the
 rerouted nets past the cap.
 
+The nets that keep TopMetal1 in a first route (``m1_leaks.tcl``) are long
+nets of 1.0 to 1.4 mm from ``sg13g2_buf_2`` and ``sg13g2_buf_8`` drivers
+with 14 to 144 um on the layer; why the router takes them there was not
+traced. With the cap the layer would still be fitted, from about 50 long
+nets with less wire than R27's. Not adopted.
+
 ``m1_full_reroute.patch`` (the cap, and a full global route before the
 second session's antenna repair) was run the same way: the full route took
 setup from +0.122 to -0.069 ns at slow, left clock-gate pins without
 routes (448 warnings EST-0350), brought 473 nets breaking the antenna rule
 (440 jumpers and 111 diodes repaired them), and the setup repair after it
-stopped with EST-0104, so the stage failed. Not adopted. The nets that keep TopMetal1 in a first route
-(``m1_leaks.tcl``) are long nets of 1.0 to 1.4 mm from ``sg13g2_buf_2`` and
-``sg13g2_buf_8`` drivers with 14 to 144 um on the layer; why the router
-takes them there was not traced. With the cap the layer would still be
-fitted, from about 50 long nets with less wire than R27's. Not adopted.
+stopped with EST-0104, so the stage failed. Not adopted.
 
 Critical nets
 -------------
