@@ -61,10 +61,28 @@ the hold repair, and differs between layouts of one flow. On R25's
 delay cell (an ``sg13g2_dlygate4sd3_1`` drives 925 of them); on R27's, 33
 of 505 (``m1_hold_nets.tcl``). At global route R25's extra TopMetal1 thus
 came largely with the hold buffers' nets; why that reroute took them up on
-R25 and not on R27 was not traced. Detailed routing then brought much of it
-down: in R25's final layout 255 of the 1,008 signal nets with TopMetal1
-wire touch a hold delay cell, with 34.4 of its 113.9 mm; in R27's, 17 of
-338, with 0.5 of 23.3 mm (``m1_hold_wire.py``).
+R25 and not on R27 was traced no further than the two runs below. Detailed
+routing then brought much of it down: in R25's final layout 255 of the 1,008
+signal nets with TopMetal1 wire touch a hold delay cell, with 34.4 of its
+113.9 mm; in R27's, 17 of 338, with 0.5 of 23.3 mm (``m1_hold_wire.py``).
+
+Two global-route runs, each in a clone with the stage databases of one
+layout up to the clock tree (``make grt THREADS=12``, the stamps matching),
+show what sets it:
+
+* R25's flow (7f31e7c) on R25's tree again: ``7_grt.odb`` equal to R25's
+  byte for byte (``cmp``); TopMetal1 demand 16,697 then 41,387. The stage
+  repeats exactly.
+* R27's flow (5e598e2) on R27's tree with ``GRT_READ_BACK_ALLOWANCE=0``:
+  TopMetal1 demand 16,805 then 41,431, and 4,586 signal nets on TopMetal1
+  at the end (1,971 of them on hold delay cells), as on R25; final setup
+  +0.161 ns, hold +0.082 ns.
+
+So with R27's flow the 0.3 ns allowance at the 64 BIST read-back registers
+alone decides whether the hold repair's reroute takes some 2,000 hold nets
+up to TopMetal1. How the allowance reaches the router's layer choice was
+not traced; the repairs before that reroute differ (R27's setup repair
+there worked on 72 endpoints, R25's on 38).
 
 What the fit can decide
 -----------------------
@@ -157,7 +175,13 @@ What this leaves
   8.21e-5 pF/um), and on a layout with R27's little TopMetal1 the 10% band
   cannot be decided at all.
 * Global route keeps no cap on signals, and the amount it gives TopMetal1
-  is set by the hold repair's reroute.
+  is set by the hold repair's reroute, which the read-back allowance
+  switches between R25's amount and R27's.
+* A lead not tried: the allowance set only after that reroute would give
+  R25's amount of TopMetal1, on which the estimate read 0.916 (capacitance)
+  and 0.915 (resistance, against 1.28e-5), inside the band by under 2%;
+  R22 and R24, with a like amount, read 1.021 and 0.991 against today's
+  figures. It rests on a router behaviour that was not understood.
 * What could close the row: TopMetal1's use made large and steady, so that
   the fit decides (as on R25), with an estimate that follows it; or no
   signal on the layer at all, which this router does not hold. Either needs
