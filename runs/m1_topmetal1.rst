@@ -11,12 +11,12 @@ decide. No flow change came of it, and no layout was made.
 Scripts: ``runs/m1_guides.tcl``, ``m1_hold_nets.tcl``, ``m1_hold_wire.py``,
 ``m1_first_route.tcl``, ``m1_incremental.tcl``, ``m1_antenna.tcl``,
 ``m1_leaks.tcl``, ``m1_critical.tcl``, ``m1_fit.py`` and the flow patches
-``m1_signal_layers.patch`` and ``m1_full_reroute.patch``. The global-route
-runs started from R27's clock-tree database: a clone of main with R27's
-stage databases up to the clock tree, in which ``make grt THREADS=12``
-rebuilt placement and the tree (a comment in ``flow/timing_report.tcl`` had
-changed since R27) to a ``6_cts.odb`` equal to R27's byte for byte
-(``cmp``).
+``m1_signal_layers.patch``, ``m1_full_reroute.patch`` and
+``m1_late_allowance.patch``. The global-route runs started from R27's
+clock-tree database: a clone of main with R27's stage databases up to the
+clock tree, in which ``make grt THREADS=12`` rebuilt placement and the tree
+(a comment in ``flow/timing_report.tcl`` had changed since R27) to a
+``6_cts.odb`` equal to R27's byte for byte (``cmp``).
 
 How much signal wire TopMetal1 carries
 --------------------------------------
@@ -177,11 +177,17 @@ What this leaves
 * Global route keeps no cap on signals, and the amount it gives TopMetal1
   is set by the hold repair's reroute, which the read-back allowance
   switches between R25's amount and R27's.
-* A lead not tried: the allowance set only after that reroute would give
-  R25's amount of TopMetal1, on which the estimate read 0.916 (capacitance)
-  and 0.915 (resistance, against 1.28e-5), inside the band by under 2%;
-  R22 and R24, with a like amount, read 1.021 and 0.991 against today's
-  figures. It rests on a router behaviour that was not understood.
+* A lead, tried through global route only: the allowance set after that
+  reroute (``m1_late_allowance.patch``, R27's flow on R27's tree, ``make
+  grt THREADS=12``) gave TopMetal1 demand 16,805 then 41,814, 4,581 signal
+  nets on it (245.7 mm of guides, 1,991 of them on hold delay cells), and
+  a final setup of +0.105 ns with the allowance counted (R27 +0.115), hold
+  +0.082 ns (R27 +0.085). That is R25's amount of TopMetal1, on which the
+  estimate read 0.916 (capacitance) and 0.915 (resistance, against
+  1.28e-5), inside the band by under 2%; R22 and R24, with a like amount,
+  read 1.021 and 0.991 against today's figures. It rests on a router
+  behaviour that was not understood, and needs a layout to show; it is not
+  in the flow.
 * What could close the row: TopMetal1's use made large and steady, so that
   the fit decides (as on R25), with an estimate that follows it; or no
   signal on the layer at all, which this router does not hold. Either needs

@@ -211,7 +211,9 @@ fit cannot decide a 10% band; the amount is set by global route's reroute
 after the hold repair (R25's took the layer's demand from 16,697 to
 41,387, R27's left it at 17,546), and with R27's flow the 0.3 ns read-back
 allowance alone decides which: without it the same reroute took the layer
-to 41,431, as on R25. Signals capped at Metal5 still left 65
+to 41,431, as on R25, and with the allowance set only after that reroute
+(tried through global route only, not in the flow) to 41,814 with setup at
++0.105 ns. Signals capped at Metal5 still left 65
 nets on TopMetal1 after global route, whose incremental reroutes do not
 hold the cap, so the cap was not adopted, and the share of critical nets
 does not steer the layer. No rule or estimate that closes the row was
