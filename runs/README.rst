@@ -606,7 +606,7 @@ Run table
      - cell area 912,641 (sign-off)
      - ``r27_release.rst``, ``r27_reports/``
    * - M1
-     - R27's clock-tree and final databases, ``runs/m1_*.tcl``, ``runs/m1_*.py``, ``make grt THREADS=12`` with ``runs/m1_signal_layers.patch`` (and with ``runs/m1_full_reroute.patch``, which stopped the stage); global route again with R25's flow on R25's tree (equal to R25's) and with R27's flow on R27's tree without the read-back allowance
+     - R27's clock-tree and final databases, ``runs/m1_*.tcl``, ``runs/m1_*.py``, ``make grt THREADS=12`` with ``runs/m1_signal_layers.patch`` (and with ``runs/m1_full_reroute.patch``, which stopped the stage); global route again with R25's flow on R25's tree (equal to R25's), and with R27's flow on R27's tree without the read-back allowance and with it set after the hold repair's reroute (``runs/m1_late_allowance.patch``)
      - TopMetal1's signal wire and its fit; signals capped at Metal5 through global route (not adopted)
      - +0.122 (global route, capped)
      - 0

@@ -119,7 +119,7 @@ CI (`.ci/run`) passed on a clean clone of 872f67e with an empty home
 folder (exit status 0, 19 minutes), and on 53f15bd; before them on
 f15282d, the commit with release 1.4's second record, and on 5e598e2, the
 flow of that layout (about 20 minutes, run at low priority beside R27).
-The commits after 872f67e change records and this README only.
+The commits after 872f67e change records, the pending list and this README only.
 
 | Target | Limit | Result (release 1.4: run R27, `make signoff THREADS=12` at 5e598e2; excerpt and reports `runs/r27_reports/`) | Judged by |
 |---|---|---|---|
