@@ -177,7 +177,7 @@ What this leaves
 * Global route keeps no cap on signals, and the amount it gives TopMetal1
   is set by the hold repair's reroute, which the read-back allowance
   switches between R25's amount and R27's.
-* A lead, tried through global route only: the allowance set after that
+* A candidate, tried through global route only: the allowance set after that
   reroute (``m1_late_allowance.patch``, R27's flow on R27's tree, ``make
   grt THREADS=12``) gave TopMetal1 demand 16,805 then 41,814, 4,581 signal
   nets on it (245.7 mm of guides, 1,991 of them on hold delay cells), and
