@@ -115,11 +115,11 @@ is release 1.3. Its figures are R24's, which equal R22's, so the reports
 in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
 An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of 872f67e with an empty home
-folder (exit status 0, 19 minutes), and on 53f15bd; before them on
+CI (`.ci/run`) passed on a clean clone of 02788cd with an empty home
+folder (exit status 0, 18 minutes), and on 872f67e and 53f15bd; before them on
 f15282d, the commit with release 1.4's second record, and on 5e598e2, the
 flow of that layout (about 20 minutes, run at low priority beside R27).
-The commits after 872f67e change records, the pending list and this README only.
+The commit after 02788cd changes this README only.
 
 | Target | Limit | Result (release 1.4: run R27, `make signoff THREADS=12` at 5e598e2; excerpt and reports `runs/r27_reports/`) | Judged by |
 |---|---|---|---|
