@@ -16,7 +16,6 @@ source flow/timing_report.tcl
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
 read_constraints
-set_read_back_allowance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_LAYER_HORIZONTAL)-$::env(CLOCK_LAYER_VERTICAL)
 set_dont_use [concat $::kit_dont_use $::kit_cells_hold]
@@ -154,6 +153,16 @@ if { $overflow > 0 } {
 }
 estimate_parasitics -global_routing
 stage_slack "global route after repair"
+
+# The read-back allowance (flow/timing_report.tcl) is counted from here on.
+# Set at the start of the stage (run R27), it left the reroute after the hold
+# repair above with little TopMetal1 for the signals: 23.3 mm of R27's 6.2 m
+# of routed signal wire against 113.9 mm on R25, too little for the TopMetal1
+# estimate to be checked against extraction. Set here, the reroute gives
+# TopMetal1 the amount of R25 (probe M1: demand 41,814 against 17,546, 4,581
+# signal nets), and the setup repair below and flow/7_2_grt_repair.tcl count
+# it. How the allowance changes the router's layer choice was not traced.
+set_read_back_allowance
 
 # setup again
 # The hold repair and its legalization cost setup on the global routes (run

@@ -161,9 +161,10 @@ proc next_drive { master } {
 # average, but the read-back bus runs its bits side by side across the die,
 # and in run R25 its paths read 0.29 to 0.31 ns worse extracted than on global
 # routes, with the drivers of GRT_SETUP_SLEW stepped up (probe K1; 0.69 ns
-# without), where the rest of the design read better. The stage's slack,
-# repairs and step-ups therefore count it. Pin uncertainty replaces the
-# clock's, so the sum is set.
+# without), where the rest of the design read better. Global route's setup
+# repairs after its hold repair, its step-ups and its final slack therefore
+# count it (flow/7_grt.tcl says why not earlier). Pin uncertainty replaces
+# the clock's, so the sum is set.
 proc set_read_back_allowance { } {
   set text [read [set file [open $::env(SDC_FILE)]]]
   close $file
