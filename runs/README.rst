@@ -615,6 +615,16 @@ Run table
      -
      -
      - ``m1_topmetal1.rst``
+   * - R28
+     - 2c91726 clean clone, ``make signoff THREADS=12`` (release 1.4, third layout); the build folder began with R27's stages up to global placement, whose stamps match, and placement, scan stitching and the clock tree, run again, gave databases equal to R27's byte for byte
+     - under way: global route and on
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r28_release.rst`` (when the run ends)
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

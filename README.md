@@ -47,9 +47,14 @@ and the bench of 05baa72; its flow differs from release 1.3's in global
 route only: drivers on near-worst setup paths with a slew over 0.54 ns are
 stepped up, the BIST read-back registers carry a 0.3 ns coupling allowance,
 and TopMetal1's capacitance estimate is 1.02e-4 pF/um (probes K1 and K2 on
-R25's databases). The commits after it change records, documents and
-comments, and add a line of signal wire per layer to the correlation report
-(4546b02); no stage of the layout changed.
+R25's databases). Of the commits after it, 2c91726 changes global route:
+the read-back allowance is set only after the reroute that follows the hold
+repair, which then gives the signals as much TopMetal1 as R25's did (probe
+M1), so that the per-layer fit can judge TopMetal1's estimate. Run R28,
+`make signoff THREADS=12` in a clean clone of 2c91726, is under way; until
+its record lands, the figures below are R27's. The other commits change
+records, documents and comments, and add a line of signal wire per layer
+to the correlation report (4546b02).
 
 Release 1.4's first layout, run R25 (the same RTL with release 1.3's flow,
 `runs/r25_release.rst`), signed off with its own record (8855438, tag
@@ -212,8 +217,8 @@ after the hold repair (R25's took the layer's demand from 16,697 to
 41,387, R27's left it at 17,546), and with R27's flow the 0.3 ns read-back
 allowance alone decides which: without it the same reroute took the layer
 to 41,431, as on R25, and with the allowance set only after that reroute
-(tried through global route only, not in the flow) to 41,814 with setup at
-+0.105 ns. Signals capped at Metal5 still left 65
+to 41,814 with setup at +0.105 ns (global route only); commit 2c91726 puts
+that order in the flow, and run R28 is its layout. Signals capped at Metal5 still left 65
 nets on TopMetal1 after global route, whose incremental reroutes do not
 hold the cap, so the cap was not adopted, and the share of critical nets
 does not steer the layer. No rule or estimate that closes the row was
