@@ -186,9 +186,12 @@ What this leaves
   estimate read 0.916 (capacitance) and 0.915 (resistance, against
   1.28e-5), inside the band by under 2%; R22 and R24, with a like amount,
   read 1.021 and 0.991 against today's figures. It rests on a router
-  behaviour that was not understood, and needs a layout to show; it is not
-  in the flow.
+  behaviour that was not understood, and needs a layout to show. Commit
+  2c91726 put it in the flow (``flow/7_grt.tcl``, the same order as the
+  patch); run R28 is its layout, and its global-route databases
+  (``7_1_grt.odb``, ``7_grt.odb``) are equal byte for byte to this trial's.
 * What could close the row: TopMetal1's use made large and steady, so that
   the fit decides (as on R25), with an estimate that follows it; or no
   signal on the layer at all, which this router does not hold. Either needs
-  at least one new layout to show, about six hours; none was started.
+  at least one new layout to show, about six hours; none was started in
+  this probe.
