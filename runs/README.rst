@@ -62,6 +62,14 @@ them, but a clone does not always carry tags.
        correlation (TopMetal1 capacitance 1.242); global route 0.040 ns from
        the routed extraction before the ECO
      - ``r27_release.rst``, ``r27_reports/``
+   * - 1.4, third layout
+     - 2c91726 (the RTL of 7f31e7c, bench of 05baa72, flow of 2c91726)
+     - R28
+     - SIGNOFF PASS (``signoff run --record``); ``make signoff`` fails on the record
+       against R27's (excepted endpoints 16,648 against 16,650) and on
+       correlation (TopMetal1 capacitance 0.898); global route 0.021 ns from
+       the routed extraction before the ECO
+     - ``r28_release.rst``, ``r28_reports/``
 
 Run table
 ---------
@@ -617,14 +625,44 @@ Run table
      - ``m1_topmetal1.rst``
    * - R28
      - 2c91726 clean clone, ``make signoff THREADS=12`` (release 1.4, third layout); the build folder began with R27's stages up to global placement, whose stamps match, and placement, scan stitching and the clock tree, run again, gave databases equal to R27's byte for byte
-     - under way: global route and on
+     - GDS, views, ``make signoff`` (fails on the record and on TopMetal1's correlation, 0.898), ``signoff run --record``
+     - +0.303 (func), +3.487 (shift)
+     - 0
+     - +0.150
+     - 0
+     - 0
+     - cell area 914,300 (sign-off)
+     - ``r28_release.rst``, ``r28_reports/``
+   * - R29
+     - a clone after 2c91726 with ``runs/r29_topmetal1_estimate.patch`` (TopMetal1 1.40e-5 kohm/um, 1.12e-4 pF/um), ``nice make grt THREADS=12`` from R28's stages up to global placement
+     - global route; TopMetal1 demand 16,891 after the hold repair's reroute (R28 41,814); not taken further
+     - +0.094 (global route)
+     - 0
+     - +0.085
+     - 0
+     -
+     -
+     - ``r28_release.rst``
+   * - R30
+     - a clone after 2c91726 with ``runs/r30_resistance_aware.patch`` (``-resistance_aware`` on global route's incremental reroutes), ``make grt THREADS=12`` from R28's stages up to the clock tree
+     - global route; TopMetal1 demand 43,644 after the hold repair's reroute, 357.5 mm of signal guides on 4,277 nets at the end; not taken further
+     - +0.105 (global route)
+     - 0
+     - +0.084
+     - 0
+     -
+     -
+     - ``r28_release.rst``
+   * - N1
+     - copies of R28's and R29's clock-tree databases and flow, ``runs/n1_reroute.tcl``, one thread a run
+     - the reroute after global route's hold repair, variant by variant; cause of TopMetal1's two amounts
      -
      -
      -
      -
      -
      -
-     - ``r28_release.rst`` (when the run ends)
+     - ``r28_release.rst``
    * - H1
      - R22's global-route and routed databases, ``runs/h1_hold_endpoints.tcl``, ``runs/h1_hold_compare.py``
      - hold paths at fast, estimate against extraction, endpoint by endpoint

@@ -13,6 +13,44 @@ signed off with run R14, whose final database is byte for byte that of R13
 and gives every figure of R11 (``runs/r11_clean.rst``); those of R8, R4 (the
 first one-lane run) and R2 (two lanes) follow for comparison.
 
+Release 1.4, third layout (run R28)
+-----------------------------------
+
+Run R28 (``runs/r28_release.rst``) is the layout of commit 2c91726: R27's
+flow with the read-back allowance set after global route's reroute that
+follows the hold repair. TopMetal1 carried 114.5 mm of signal wire (R27
+23.3 mm, R25 113.9 mm), and the fit decides: the layer's capacitance is
+1.136e-4 pF/um (standard error 3.0%), within 2% of R25's 1.114e-4, and the
+estimate of 1.02e-4 reads 0.898 of it, outside the band by 0.002. The
+correlation row of ``signoff/pending`` stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R28
+     - Band
+   * - global-route setup against the routed extraction before the ECO
+     - 0.021 ns (+0.105 against +0.126)
+     - 0.3 ns
+   * - global-route setup against sign-off's
+     - 0.198 ns (+0.105 against +0.303)
+     - 0.3 ns
+   * - capacitance, estimate over extraction (s.e.)
+     - Metal2 1.011 (1.4%), Metal3 0.977 (0.5%), Metal4 1.025 (0.7%),
+       Metal5 0.981 (0.3%), TopMetal1 0.898 (3.0%), miss
+     - 0.9 to 1.1
+   * - resistance, estimate over extraction (s.e.)
+     - Metal2 0.995, Metal3 0.998, Metal4 1.003, Metal5 0.999 (0.0% to
+       0.1%), TopMetal1 0.923 (6.7%)
+     - 0.9 to 1.1
+
+The amount of TopMetal1 is not steady under this flow: run R29, with the
+estimate set to R25's and R28's figure (1.12e-4 pF/um, 1.40e-5 kohm/um),
+went back to R27's amount at global route, and probe N1 traced both amounts
+to a resistance-aware setting that the reroute after the hold repair takes
+over from earlier repairs (``runs/r28_release.rst``).
+
 Release 1.4, second layout (run R27)
 ------------------------------------
 

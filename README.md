@@ -9,12 +9,13 @@ the cross product per range bin, and stacks them by ground cell in eight
 own 50 MHz clock domain. The block is one flat level, `ebla_dds`, on IHP
 SG13G2 at 85 MHz.
 
-![Routed layout, run R27](runs/r27_route.png)
+![Routed layout, run R28](runs/r28_route.png)
 
-The picture shows run R27, the second layout of release 1.4: the eight SRAMs in
+The picture shows run R28, the third layout of release 1.4: the eight SRAMs in
 two rows with their pins facing the channel, the logic in the channel, and
-the BIST and scan buses in the column gaps. Release 1.4's first layout (run R25) is
-`runs/r25_route.png`, release 1.3's (run R22, made again by R24)
+the BIST and scan buses in the column gaps. Release 1.4's first and second
+layouts (runs R25 and R27) are `runs/r25_route.png` and
+`runs/r27_route.png`, release 1.3's (run R22, made again by R24)
 `runs/r22_route.png`, release 1.2's (run R18)
 `runs/route.png`.
 
@@ -31,30 +32,33 @@ edges nor holds it past the controller's guard cycles, and no BIST access is
 taken in reset; it also mends an assertion of the output FIFO that failed
 after `clk_out` stopped (`runs/r25_release.rst`). The RTL is unchanged since.
 
-**Release 1.4 is the layout of commit 5e598e2, run R27, with the
-correlation record open on TopMetal1.** `make signoff THREADS=12` from a
-clean clone of 5e598e2 and an empty build folder, in one go, passed every
-check of `signoff run` but the record, which compared with the first
-layout's (excepted endpoints 16,650 against 16,646), and every own check
-but `make correlation`, which fails on TopMetal1's capacitance: 1.242 of its
-estimate. Global route's setup (+0.115 ns) now lies 0.040 ns from the
-routed extraction before the ECO (+0.075 ns) and 0.148 ns from sign-off's
-(+0.263 ns). Beside it, `signoff run --record` on the same layout gave
-SIGNOFF PASS (28 checks passed; the record written, not compared), and its
-record (`runs/signoff.csv`) is committed in f15282d (`runs/r27_release.rst`).
-5e598e2 holds the RTL of 7f31e7c
-and the bench of 05baa72; its flow differs from release 1.3's in global
-route only: drivers on near-worst setup paths with a slew over 0.54 ns are
-stepped up, the BIST read-back registers carry a 0.3 ns coupling allowance,
-and TopMetal1's capacitance estimate is 1.02e-4 pF/um (probes K1 and K2 on
-R25's databases). Of the commits after it, 2c91726 changes global route:
-the read-back allowance is set only after the reroute that follows the hold
-repair, which then gives the signals as much TopMetal1 as R25's did (probe
-M1), so that the per-layer fit can judge TopMetal1's estimate. Run R28,
-`make signoff THREADS=12` in a clean clone of 2c91726, is under way; until
-its record lands, the figures below are R27's. The other commits change
-records, documents and comments, and add a line of signal wire per layer
-to the correlation report (4546b02).
+**Release 1.4 is the layout of commit 2c91726, run R28, with the
+correlation record open on TopMetal1.** `make signoff THREADS=12` in a
+clean clone of 2c91726, in one go from placement on (its build folder began
+with R27's stage files up to global placement, whose stamps matched;
+placement, scan stitching and the clock tree, run again, gave R27's
+databases byte for byte), passed every check of `signoff run` but the
+record, which compared with the second layout's (excepted endpoints 16,648
+against 16,650), and every own check but `make correlation`, which fails on
+TopMetal1's capacitance by 0.002: 0.898 of its estimate. The spare-cell
+check failed first because the build folder lacked global placement's
+insertion report; with R27's report of the same stage (equal database) it
+passed. Global route's setup (+0.105 ns) lies 0.021 ns from the routed
+extraction before the ECO (+0.126 ns) and 0.198 ns from sign-off's
+(+0.303 ns). Beside it, `signoff run --record` on the same layout gave
+SIGNOFF PASS (`runs/r28_release.rst`), and its record is
+`runs/signoff.csv`. 2c91726 holds the RTL of 7f31e7c and the bench of
+05baa72; its flow differs from release 1.3's in global route only: drivers
+on near-worst setup paths with a slew over 0.54 ns are stepped up, the
+BIST read-back registers carry a 0.3 ns coupling allowance from the reroute
+after the hold repair on, and TopMetal1's capacitance estimate is 1.02e-4
+pF/um (probes K1, K2 and M1). The commits after 2c91726 change records,
+documents and the README only.
+
+Release 1.4's second layout, run R27 (commit 5e598e2, the allowance set
+before that reroute), signed off with its own record in the same way and
+failed the per-layer fit on TopMetal1 at 1.242, with a fifth of R28's
+TopMetal1 signal wire (`runs/r27_release.rst`).
 
 Release 1.4's first layout, run R25 (the same RTL with release 1.3's flow,
 `runs/r25_release.rst`), signed off with its own record (8855438, tag
@@ -126,40 +130,40 @@ f15282d, the commit with release 1.4's second record, and on 5e598e2, the
 flow of that layout (about 20 minutes, run at low priority beside R27).
 The commit after 02788cd changes this README only.
 
-| Target | Limit | Result (release 1.4: run R27, `make signoff THREADS=12` at 5e598e2; excerpt and reports `runs/r27_reports/`) | Judged by |
+| Target | Limit | Result (release 1.4: run R28, `make signoff THREADS=12` at 2c91726; excerpt and reports `runs/r28_reports/`) | Judged by |
 |---|---|---|---|
-| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.263 ns | `signoff run` slack |
-| setup, shift (reset bypass included) | WNS >= 0 | +3.554 ns | `signoff run` slack |
-| hold, func and shift, all corners | WNS >= 0 | +0.146 ns | `signoff run` slack |
+| `clk_core` setup, func, slow corner | WNS >= 0 at 85 MHz | +0.303 ns | `signoff run` slack |
+| setup, shift (reset bypass included) | WNS >= 0 | +3.487 ns | `signoff run` slack |
+| hold, func and shift, all corners | WNS >= 0 | +0.150 ns | `signoff run` slack |
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
-| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.189 ns | `signoff run` |
-| static IR drop, fed at the chip's straps | <= 3% per rail | 0.042% (0.502 mV) | `signoff run` ir |
+| port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.187 ns | `signoff run` |
+| static IR drop, fed at the chip's straps | <= 3% per rail | 0.047% (0.561 mV) | `signoff run` ir |
 | DRC | clean | clean, main rules; the kit's extra rules clean on R27's layout (4,230 s, SRAMs as black boxes, density not checked; R25's also clean) | `signoff run` drc, `make drc-extra` |
 | antennas, kit deck on the GDS | no violation | R27's GDS: 0 violations (2,883 s); the stricter copy found 50 (Ant.b: 4 on Metal2, 6 on Metal3, 10 on each of Metal4 to TopMetal2), not traced; R25's had 22, R22's 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
-| RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.973 to 1.036, TopMetal1 1.242 (s.e. 9.0%, miss); resistance 0.994 to 1.003, TopMetal1 1.154 (s.e. 20%) | `flow/correlation.py`, fails |
-| global-route setup against extracted | within 0.3 ns | +0.115 ns (read-back allowance counted): 0.148 ns from sign-off's +0.263 ns; 0.040 ns from the routed extraction before the ECO (+0.075 ns) | `flow/stage_slack.py` |
-| stage margins | loss within each stage's margin | pass at placement (0.111 of 0.5 ns), clock tree (0.154 of 0.4) and global route | `flow/stage_slack.py` |
-| ECO size | flow aim: a clean-up of a few tens of nets | 242 nets rerouted (93 hold buffers, 14 buffers of design repair, 13 drivers stepped up or buffered), above the aim; its route needed three antenna rounds and took 6,991 s; cause of the hold share in probe H1 (release 1.3) | `flow/8_eco.tcl` log |
-| cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 92 endpoints in the window, worst output slew 0.601 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
+| RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.977 to 1.025, TopMetal1 0.898 (s.e. 3.0%, miss by 0.002); resistance 0.995 to 1.003, TopMetal1 0.923 (s.e. 6.7%) | `flow/correlation.py`, fails |
+| global-route setup against extracted | within 0.3 ns | +0.105 ns (read-back allowance counted): 0.198 ns from sign-off's +0.303 ns; 0.021 ns from the routed extraction before the ECO (+0.126 ns) | `flow/stage_slack.py` |
+| stage margins | loss within each stage's margin | pass at placement (0.071 of 0.5 ns), clock tree (0.114 of 0.4) and global route | `flow/stage_slack.py` |
+| ECO size | flow aim: a clean-up of a few tens of nets | 406 nets rerouted (184 hold buffers, 5 buffers of design repair, 15 drivers stepped up or buffered), above the aim; one antenna round, 2,529 s; cause of the hold share in probe H1 (release 1.3) | `flow/8_eco.tcl` log |
+| cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 76 endpoints in the window, worst output slew 0.616 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
 | spare cells | about 2% of the logic, a spare within about 100 um of every register | 784 cells (146 flip-flops, 638 gates), 22,309.9 um2 with their tie cells, farthest register 95.3 um, core utilization 56.8% with them | `make check-spares` |
-| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 8 levels, 4,190 sinks, 0.402 ns (just over its 0.4 ns target), 2.099 ns; output reset 5, 1,380, 0.269 ns, 1.169 ns; `scan_en` 10, 5,451, 0.888 ns (over its 0.4 ns target); `bist_sel` 3 levels each, up to 0.309 ns and 1.156 ns | `flow/timing_report.tcl` (stage reports) |
-| supply current density | within the technology LEF's limits | 0.1722 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
+| designed trees, final database, slow | levels, worst slew, insertion delay | core reset 9 levels, 4,191 sinks, 0.626 ns (over its 0.4 ns target), 2.705 ns; output reset 5, 1,380, 0.269 ns, 1.155 ns; `scan_en` 10, 5,448, 0.455 ns (over its 0.4 ns target); `bist_sel` 3 levels each, up to 0.337 ns and 1.145 ns | `flow/timing_report.tcl` (stage reports) |
+| supply current density | within the technology LEF's limits | 0.1713 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
 | power | | 39.98 mW on the workload run | `signoff run` power |
-| decoupling capacitance | | 1,000.0 pF in 26,307 `sg13g2_decap_8` and 3,747 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
-| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C), release 1.3's cells; R27 places 0.2% fewer decap_8 and 3.3% more decap_4 for the same capacitance | Liberty leakage per cell (integration notes) |
+| decoupling capacitance | | 1,000.0 pF in 26,318 `sg13g2_decap_8` and 3,725 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
+| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C), release 1.3's cells; R28 places a like mix (26,318 and 3,725) for the same capacitance; its leakage was not computed again | Liberty leakage per cell (integration notes) |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
-| `clk_core` insertion delay | <= 2.7 ns at slow | 2.641 ns, extracted | `flow/check_clock.tcl` |
-| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.348 ns, extracted | `flow/check_clock.tcl` |
-| cells | about 32,000 | 32,668 synthesized; 53,511 placed cells in sign-off's count | `runs/freeze.rst`, `signoff run` size |
+| `clk_core` insertion delay | <= 2.7 ns at slow | 2.639 ns, extracted | `flow/check_clock.tcl` |
+| `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.335 ns, extracted | `flow/check_clock.tcl` |
+| cells | about 32,000 | 32,668 synthesized; 53,776 placed cells in sign-off's count | `runs/freeze.rst`, `signoff run` size |
 | die area | 8,440,000 to 8,660,000 um2 | 8,612,276 um2 (3,588.00 by 2,400.30 um) | `signoff run` goals |
-| starting utilization | 52% | 52.03% in the frozen core (R27's `make check-floorplan`) | `make check-floorplan` |
+| starting utilization | 52% | 52.03% in the frozen core (R28's `make check-floorplan`) | `make check-floorplan` |
 | outline aspect | 1.5:1 | 1.495:1 (die) | `make check-floorplan` |
-| scan shift through all nine chains | every chain | 9 of 9 on R27's final netlist | `tests/scan_shift/scan_shift.py` |
+| scan shift through all nine chains | every chain | 9 of 9 on R28's final netlist | `tests/scan_shift/scan_shift.py` |
 | four-state simulation | no unknown control output after reset | pass | `make four-state` |
-| hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.263 ns and hold +0.146 ns as sign-off; groups 0.135 to 0.568 ns above their own paths | `flow/check_views.py` |
-| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252) in R27's `signoff run` (bench of 05baa72) | `signoff run` coverage |
-| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98, in R27's `signoff run` | `signoff run` mutants |
+| hand-off views loaded back | each port group against its own worst path, flat timing as sign-off | flat setup +0.303 ns and hold +0.150 ns as sign-off; groups 0.140 to 0.561 ns above their own paths | `flow/check_views.py` |
+| coverage | 90% of lines and branches | 99.7% (641 of 643) and 96.8% (244 of 252) in R28's `signoff run` (bench of 05baa72) | `signoff run` coverage |
+| mutants | as `signoff` requires | 93.3% of all (28 of 30, 4 more proved equivalent), control 90.0%; survivors 8, 9, 96, 98, in R28's `signoff run` | `signoff run` mutants |
 
 ## Status
 
@@ -190,44 +194,44 @@ the worst (`make worst-paths`), the per-layer fit with TopMetal1 at 0.940
 (the correlation record passes, and its pending row is closed), decap
 cells ranked at sign-off's feed points, `make drc-extra` and the kit's
 antenna deck clean on its layout, and `make signoff` from a clean clone
-passing with its record check. Release 1.4 (runs R25 and R27): the BIST enable
+passing with its record check. Release 1.4 (runs R25, R27 and R28): the BIST enable
 across a core reset (design review rows 5 and 12, bench tests
 `bist_after_reset` and `reset_during_bist`), the FIFO's write-pointer check
 with `clk_out` stopped and restarted (row 13, test `out_clock_stop`), and
 the document corrections of the interface, specification and
-micro-architecture; every sign-off check passes on both layouts but the record comparison
+micro-architecture; every sign-off check passes on the three layouts but the record comparison
 with the layout before, and each layout's `signoff run --record` gave
 SIGNOFF PASS.
 
-Release 1.4's second layout (run R27) mends the gap between global route
-and the routed extraction before the ECO: 0.040 ns on R27, against 0.587
-ns on R25, by the setup-path step-up and the read-back allowance (probes K1
-and K2, `runs/r27_release.rst`).
+Release 1.4's second and third layouts (runs R27 and R28) mend the gap
+between global route and the routed extraction before the ECO: 0.040 ns on
+R27 and 0.021 ns on R28, against 0.587 ns on R25, by the setup-path step-up
+and the read-back allowance (probes K1 and K2, `runs/r27_release.rst`).
 
 Open in release 1.4: the correlation record, listed in `signoff/pending`.
-TopMetal1's capacitance reads 1.242 of its estimate on R27 (standard error
-9.0%; resistance 1.154, standard error 20%). Its extracted figure per um
-was 9.39e-5 on R16 and R18, 9.99e-5 on R22 and R24, 1.114e-4 on R25 and
-8.21e-5 on R27, and the estimate, 1.02e-4 since a54d57a, the middle of the
-earlier spread, cannot follow it. Probe M1 (`runs/m1_topmetal1.rst`, on
-R27's databases, no layout) counted signal nets alone: TopMetal1 carried
-23.3 mm of R27's 6.2 m of signal wire and 113.9 mm of R25's, so on R27 the
-fit cannot decide a 10% band; the amount is set by global route's reroute
-after the hold repair (R25's took the layer's demand from 16,697 to
-41,387, R27's left it at 17,546), and with R27's flow the 0.3 ns read-back
-allowance alone decides which: without it the same reroute took the layer
-to 41,431, as on R25, and with the allowance set only after that reroute
-to 41,814 with setup at +0.105 ns (global route only); commit 2c91726 puts
-that order in the flow, and run R28 is its layout. Signals capped at Metal5 still left 65
-nets on TopMetal1 after global route, whose incremental reroutes do not
-hold the cap, so the cap was not adopted, and the share of critical nets
-does not steer the layer. No rule or estimate that closes the row was
-found; probe E4 had shown that the layer choice does not follow the
-estimate. The `scan_en` tree ends at 0.888 ns of slew, over its 0.4 ns
-target, and the core reset tree at 0.402 ns. The ECO's route took 6,991 s
-with three antenna rounds.
+TopMetal1's capacitance reads 0.898 of its estimate on R28 (standard error
+3.0%; resistance 0.923, standard error 6.7%), outside the band by 0.002.
+R28 put 114.5 mm of signal wire on TopMetal1, as R25 did (113.9 mm), where
+R27 put 23.3 mm (probe M1, `runs/m1_topmetal1.rst`); on that amount the
+layer's capacitance is 1.114e-4 (R25) and 1.136e-4 pF/um (R28), and the
+estimate, 1.02e-4 since a54d57a, lies 10% under it. An estimate fitted to
+those two (1.12e-4 pF/um, 1.40e-5 kohm/um, run R29) sent global route back
+to R27's amount, and probe N1 found why (`runs/r28_release.rst`): the
+reroute after global route's hold repair is called without
+`-resistance_aware`, and the router's layer assignment then applies to every
+net it reroutes the resistance-aware setting that it last used in the
+repairs before, so small timing changes switch some 4,000 nets onto
+TopMetal1 or off it. With `-resistance_aware` on that reroute, R28's and
+R29's databases gave the same amount. Closing the row needs that flag on
+the flow's incremental reroutes, an estimate fitted to the amount that
+follows, and a new layout; run R30, global route with the flag
+(`runs/r30_resistance_aware.patch`, not in the flow), gave TopMetal1 357.5
+mm of signal guides on 4,277 nets (R28: 245.7 mm on 4,581), whose
+capacitance per um is not known until a layout. The core reset tree
+ends at 0.626 ns of slew on R28 and the `scan_en` tree at 0.455 ns, both
+over their 0.4 ns target.
 Open after release 1.3 (`runs/r19_release.rst`, each traced but not
-changed in the flow): the ECO's size (R27: 242 nets, R25: 458; probe H1 traced it to
+changed in the flow): the ECO's size (R28: 406 nets, R27: 242, R25: 458; probe H1 traced it to
 global route and the ECO sharing a 0.15 ns hold margin and to a 0.06 ns
 bias on the BIST ports into the SRAMs, and probe H2 rerouted 103 nets at a
 0.10 ns ECO margin with +0.089 ns of hold at sign-off); the core reset
@@ -239,8 +243,9 @@ without that cell, probe T2); the strict antenna deck's 32 violations
 and E3 (`runs/r15_release.rst`), R14b (`runs/r14_worst_paths.rst`) and
 R15e, R15f, R16, R17 and R18 (`runs/r16_release.rst`), and B1, E4, E5,
 P4, D3, D4, R19 to R24 and H1, H2, T1, T2 and A1 (`runs/r19_release.rst`), R25
-and C1 (`runs/r25_release.rst`), and K1, K2, R26 and R27
-(`runs/r27_release.rst`) record the steps from
+and C1 (`runs/r25_release.rst`), K1, K2, R26 and R27
+(`runs/r27_release.rst`), M1 (`runs/m1_topmetal1.rst`), and R28, R29, N1 and R30
+(`runs/r28_release.rst`) record the steps from
 R4; `runs/README.rst` lists every run with its commit.
 
 ## Known weaknesses
@@ -348,13 +353,16 @@ R4; `runs/README.rst` lists every run with its commit.
   and they are not mended.
 - TopMetal1's extracted capacitance per um moves from layout to layout by
   more than the 10% band: 9.39e-5 pF/um on R16 and R18, 9.99e-5 on R22 and
-  R24, 1.114e-4 on R25, 8.21e-5 on R27. Probe E4 showed that global
-  route's layer choice does not follow the estimate, and no rule per net
-  class was written. The estimate is 1.02e-4 since commit a54d57a, the
-  middle of that spread; R27 fell outside it. With as little TopMetal1 as
-  R27's (23.3 mm of signal wire) the per-layer fit has standard errors of
-  9% and 20%, too wide to decide the band (probe M1). The placement estimate per um was not fitted
-  again.
+  R24, 1.114e-4 on R25, 8.21e-5 on R27, 1.136e-4 on R28. Probe E4 showed
+  that global route's layer choice does not follow the estimate, and no
+  rule per net class was written. The estimate is 1.02e-4 since commit
+  a54d57a, the middle of that spread; R27 fell outside it, and R28 under
+  it by 0.002. With as little TopMetal1 as R27's (23.3 mm of signal wire)
+  the per-layer fit has standard errors of 9% and 20%, too wide to decide
+  the band (probe M1). The amount itself is set by a resistance-aware
+  setting that global route's reroute after the hold repair takes over from
+  earlier repairs (probe N1), so small timing changes switch it between
+  R27's and R28's. The placement estimate per um was not fitted again.
 - Global route counts 0.3 ns more setup uncertainty at the 64 BIST
   read-back registers (commit 5e598e2), an allowance for the coupling of the
   read-back bus, whose bits run side by side across the die: on R25 those
