@@ -625,7 +625,7 @@ Run table
      - ``m1_topmetal1.rst``
    * - R28
      - 2c91726 clean clone, ``make signoff THREADS=12`` (release 1.4, third layout); the build folder began with R27's stages up to global placement, whose stamps match, and placement, scan stitching and the clock tree, run again, gave databases equal to R27's byte for byte
-     - GDS, views, ``make signoff`` (fails on the record and on TopMetal1's correlation, 0.898), ``signoff run --record``
+     - GDS, views, ``make signoff`` (fails on the record and on TopMetal1's correlation, 0.898), ``signoff run --record``; after it the antenna deck and the kit's extra DRC rules on its GDS
      - +0.303 (func), +3.487 (shift)
      - 0
      - +0.150

@@ -31,3 +31,6 @@ run does above 10,000 cells, because they take over an hour on this die.
    * - run R27's final GDS, release 1.4's second layout
      - 4,230 s
      - pass (3 of 3 items, ``-j 6``, beside the antenna deck and probe M1; ``runs/r27_release.rst``); the SRAMs are black boxes, not checked inside; density was not checked
+   * - run R28's final GDS, release 1.4's third layout
+     - 4,413 s
+     - pass (3 of 3 items, ``-j 4`` at low priority, beside the antenna deck and CI; ``runs/r28_release.rst``); the SRAMs are black boxes, not checked inside; density was not checked

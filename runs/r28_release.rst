@@ -126,6 +126,29 @@ figures as ``make signoff``'s run (``runs/r28_reports/record_run_excerpt.txt``,
 its first line, which names the log folder, left out). Its record,
 ``runs/signoff.csv``, is committed with this record.
 
+After the release
+-----------------
+
+``make antenna-deck THREADS=4``, started in R28's folder, rewrote the stage
+stamps from global placement on (they hold ``THREADS``) and began global
+placement again; it was stopped before it wrote a database, with a second
+make (``make drc-extra THREADS=4``) that had stopped on a stamp of the
+first. The stamps were computed again with ``THREADS=12``, equal to the
+ones they replaced, and the global-placement log, which the stopped stage
+had begun to overwrite, was put back from R27's (the same stage). The
+decks' commands were then run directly in R28's folder, at low priority:
+``python3 flow/antenna_deck.py build/ebla_dds/9_final.gds ebla_dds
+build/ebla_dds/antenna_deck`` and ``signoff run signoff/ebla_dds_extra.toml
+-j 4 --only drc --out build/signoff-drc-extra``.
+
+The antenna deck read R28's GDS in 3,150 s: the kit's deck found no
+violation; the stricter copy lists 22 (Ant.b: 4 on Metal4, 6 on each of
+Metal5, TopMetal1 and TopMetal2), against 50 on R27's and 22 on R25's.
+They were not traced or mended.
+
+The kit's extra DRC rules passed on R28's GDS: drc 3 of 3 items in 4,413
+s, with the SRAMs as black boxes and density not checked.
+
 Run R29: an estimate fitted to R25 and R28, cut after global route
 ------------------------------------------------------------------
 

@@ -124,11 +124,12 @@ is release 1.3. Its figures are R24's, which equal R22's, so the reports
 in `runs/r22_reports/` and the decks run on R22's GDS stand for it.
 An earlier attempt (R23, of f69f18d) was stopped in detailed routing.
 
-CI (`.ci/run`) passed on a clean clone of 02788cd with an empty home
-folder (exit status 0, 18 minutes), and on 872f67e and 53f15bd; before them on
-f15282d, the commit with release 1.4's second record, and on 5e598e2, the
-flow of that layout (about 20 minutes, run at low priority beside R27).
-The commit after 02788cd changes this README only.
+CI (`.ci/run`) passed on a clean clone of dd61ee3, the commit with
+release 1.4's third record, with an empty home folder (exit status 0, 20
+minutes, at low priority beside the decks on R28's GDS), and on 2c91726,
+the flow of that layout (20 minutes, beside R28); before them on 02788cd,
+872f67e, 53f15bd, f15282d and 5e598e2. The commits after dd61ee3 change
+records and this README only.
 
 | Target | Limit | Result (release 1.4: run R28, `make signoff THREADS=12` at 2c91726; excerpt and reports `runs/r28_reports/`) | Judged by |
 |---|---|---|---|
@@ -138,8 +139,8 @@ The commit after 02788cd changes this README only.
 | slew and capacitance | Liberty and SDC limits | no miss | `signoff run` electrical |
 | port budgets, crossings, SDC, exceptions, equivalence | as the limits file | pass, port-register skew 0.187 ns | `signoff run` |
 | static IR drop, fed at the chip's straps | <= 3% per rail | 0.047% (0.561 mV) | `signoff run` ir |
-| DRC | clean | clean, main rules; the kit's extra rules clean on R27's layout (4,230 s, SRAMs as black boxes, density not checked; R25's also clean) | `signoff run` drc, `make drc-extra` |
-| antennas, kit deck on the GDS | no violation | R27's GDS: 0 violations (2,883 s); the stricter copy found 50 (Ant.b: 4 on Metal2, 6 on Metal3, 10 on each of Metal4 to TopMetal2), not traced; R25's had 22, R22's 32 (probe A1) | `make antenna-deck` |
+| DRC | clean | clean, main rules; the kit's extra rules clean on R28's layout (4,413 s, SRAMs as black boxes, density not checked; R25's and R27's also clean) | `signoff run` drc, `make drc-extra` |
+| antennas, kit deck on the GDS | no violation | R28's GDS: 0 violations (3,150 s); the stricter copy found 22 (Ant.b: 4 on Metal4, 6 on each of Metal5, TopMetal1 and TopMetal2), not traced; R27's had 50, R25's 22, R22's 32 (probe A1) | `make antenna-deck` |
 | LVS, routing, parasitics, antennas | clean | clean | `signoff run` |
 | RC of estimate against extraction | within 10% per layer, fit's standard error reported | capacitance Metal2 to Metal5 0.977 to 1.025, TopMetal1 0.898 (s.e. 3.0%, miss by 0.002); resistance 0.995 to 1.003, TopMetal1 0.923 (s.e. 6.7%) | `flow/correlation.py`, fails |
 | global-route setup against extracted | within 0.3 ns | +0.105 ns (read-back allowance counted): 0.198 ns from sign-off's +0.303 ns; 0.021 ns from the routed extraction before the ECO (+0.126 ns) | `flow/stage_slack.py` |
@@ -453,7 +454,10 @@ R4; `runs/README.rst` lists every run with its commit.
 
 `THREADS` (default 8) pins the thread count of every OpenROAD stage, so
 runs repeat exactly. A stage reruns when the content of its inputs or
-settings changes. `build/` may be a link to a cache folder. The stages are
+settings changes, and `THREADS` is one of its settings: targets that read
+the final layout (`make antenna-deck`, `make drc-extra`, `make signoff`)
+build it again from global placement when given another `THREADS` than the
+layout was made with, so give them the layout's. `build/` may be a link to a cache folder. The stages are
 kit set-up, synthesis, floorplan, scan replacement, power grid, global and
 detailed placement, scan stitching, clock tree, global route, detailed
 route, timing ECO on the routed database, final database and GDS, and the
