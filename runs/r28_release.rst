@@ -110,7 +110,10 @@ correlation and the spare-cell check, and ``make signoff`` ended with
   output reset 5 levels, 0.269 ns; ``scan_en`` 10 levels, 5,448 sinks,
   0.455 ns (over its 0.4 ns target; R27 0.888 ns); ``bist_sel`` up to
   0.337 ns and 1.145 ns. Decap: 1,000.0 pF in 26,318 ``sg13g2_decap_8`` and
-  3,725 ``sg13g2_decap_4``.
+  3,725 ``sg13g2_decap_4``; at the integration notes' Liberty leakage per
+  cell they leak 5.553 uW slow, 22.293 uW typical and 82.768 uW fast
+  (worked out from the counts, not by a tool run), as R22's did to the
+  figures given.
 
 The worst setup endpoint at sign-off is a read-back register
 (``bist_sel[0]`` to ``u_bist_bus.bist_dout[61]``, +0.303 ns).

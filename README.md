@@ -147,12 +147,12 @@ records and this README only.
 | stage margins | loss within each stage's margin | pass at placement (0.071 of 0.5 ns), clock tree (0.114 of 0.4) and global route | `flow/stage_slack.py` |
 | ECO size | flow aim: a clean-up of a few tens of nets | 406 nets rerouted (184 hold buffers, 5 buffers of design repair, 15 drivers stepped up or buffered), above the aim; one antenna round, 2,529 s; cause of the hold share in probe H1 (release 1.3) | `flow/8_eco.tcl` log |
 | cells on near-worst paths | no output over 0.75 ns within 0.5 ns of the worst | 76 endpoints in the window, worst output slew 0.616 ns, none over 0.75 ns | `make worst-paths` (FLW 135) |
-| spare cells | about 2% of the logic, a spare within about 100 um of every register | 784 cells (146 flip-flops, 638 gates), 22,309.9 um2 with their tie cells, farthest register 95.3 um, core utilization 56.8% with them | `make check-spares` |
+| spare cells | about 2% of the logic, a spare within about 100 um of every register | 784 cells (146 flip-flops, 638 gates), 22,309.9 um2 with their tie cells, farthest register 95.3 um, core utilization 56.8% with them; on R28 it passed when run again with R27's insertion report of the same global placement, which the reused build folder lacked (`runs/r28_release.rst`) | `make check-spares` |
 | designed trees, final database, slow | levels, worst slew, insertion delay | core reset 9 levels, 4,191 sinks, 0.626 ns (over its 0.4 ns target), 2.705 ns; output reset 5, 1,380, 0.269 ns, 1.155 ns; `scan_en` 10, 5,448, 0.455 ns (over its 0.4 ns target); `bist_sel` 3 levels each, up to 0.337 ns and 1.145 ns | `flow/timing_report.tcl` (stage reports) |
 | supply current density | within the technology LEF's limits | 0.1713 of the limit at worst (VDD, Metal1) | `flow/check_current.py` |
 | power | | 39.98 mW on the workload run | `signoff run` power |
 | decoupling capacitance | | 1,000.0 pF in 26,318 `sg13g2_decap_8` and 3,725 `sg13g2_decap_4`, ranked at sign-off's VDD feed points | `flow/fill.tcl` (FLW 132) |
-| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C), release 1.3's cells; R28 places a like mix (26,318 and 3,725) for the same capacitance; its leakage was not computed again | Liberty leakage per cell (integration notes) |
+| decap leakage | | 5.55 uW slow (1.08 V, 125 C), 22.29 uW typical, 82.77 uW fast (1.32 V, -40 C): R28's 26,318 and 3,725 cells times the Liberty figures per cell of the integration notes (5.553, 22.293, 82.768 uW), equal to R22's to the figures given | Liberty leakage per cell (integration notes) |
 | throughput | mean <= 128 cycles per beam pair | 127.92 | `signoff run` bench and goals |
 | `clk_core` insertion delay | <= 2.7 ns at slow | 2.639 ns, extracted | `flow/check_clock.tcl` |
 | `clk_core` skew, SRAM clock pins included | <= 0.6 ns | 0.335 ns, extracted | `flow/check_clock.tcl` |
